@@ -798,12 +798,15 @@ module csc_tb;
     // The resets fall after time zero so that they have an edge. Runs other
     // than the reset run pulse them twice: registers on gated clocks whose
     // reset comes from a synchronizer that powered up low see no reset edge
-    // in a two-state simulation on the first pulse.
+    // in a two-state simulation on the first pulse. Such a reset acts only at
+    // the next clock edge, so SRAM writes registered up to that edge after
+    // the power-up assertion are not judged.
     task automatic start_up(real reset_ns, bit twice = 1);
         #1;
         if (twice) begin
             rst_det_n = 1'b0;
             rst_ahb_n = 1'b0;
+            reset_edge = det_edge + 1;
             #(reset_ns);
             rst_det_n = 1'b1;
             rst_ahb_n = 1'b1;
@@ -812,6 +815,7 @@ module csc_tb;
         rst_det_n  = 1'b0;
         rst_ahb_n  = 1'b0;
         assert_det_reset();
+        if (!twice) reset_edge = det_edge + 1;
         #(reset_ns);
         rst_ahb_n = 1'b1;
         #(det_period_ns * 0.37);
@@ -897,12 +901,21 @@ module csc_tb;
         note($sformatf("test %s seed %0d clk_det %0.3f ns clk_ahb %0.3f ns offset %0.3f ns",
                        test_name, seed, det_period_ns, ahb_period_ns, ahb_offset_ns));
 
-        // judge outputs once both resets have acted
+        // Judge outputs once the first reset has acted. From a random start
+        // a synchronizer can already sit low, so its outputs see no falling
+        // edge and clear only at the first clock edge inside the reset.
         fork
             begin
-                #2;
+                wait (rst_det_n === 1'b0);
+                @(posedge clk_det);
+                #0.01;
                 outputs_judged = 1;
-                ahb_judged     = 1;
+            end
+            begin
+                wait (rst_ahb_n === 1'b0);
+                @(posedge clk_ahb);
+                #0.01;
+                ahb_judged = 1;
             end
         join_none
 

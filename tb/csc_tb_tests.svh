@@ -720,6 +720,7 @@
         #1;
         rst_det_n = 1'b0;
         rst_ahb_n = 1'b0;
+        reset_edge = det_edge + 1;
         #(ahb_period_ns * 4.0 + 0.7);
         rst_det_n = 1'b1;
         rst_ahb_n = 1'b1;
