@@ -64,15 +64,27 @@ module csc_top_frame (
     // ------------------------------------------------------------------------
 
     // Four equal chains of two stations, one chain per strip, so every strip
-    // captures the same shutter value with the same row.
-    always_ff @(posedge clk_det or negedge rst_det_n) begin
-        if (!rst_det_n) begin
-            shutter_first <= '0;
-            strip_shutter <= '0;
-        end else begin
-            shutter_first <= {4{shutter_sent}};
-            strip_shutter <= shutter_first;
-        end
+    // captures the same shutter value with the same row. Each station is an
+    // instance of its own, because synthesis merges equal registers within
+    // one module and would leave a single chain for all four strips.
+    for (genvar strip = 0; strip < 4; strip++) begin : g_shutter
+        csc_top_station #(
+            .WIDTH (1)
+        ) u_first (
+            .clk_det   (clk_det),
+            .rst_det_n (rst_det_n),
+            .bus_in    (shutter_sent),
+            .bus_out   (shutter_first[strip])
+        );
+
+        csc_top_station #(
+            .WIDTH (1)
+        ) u_second (
+            .clk_det   (clk_det),
+            .rst_det_n (rst_det_n),
+            .bus_in    (shutter_first[strip]),
+            .bus_out   (strip_shutter[strip])
+        );
     end
 
     assign shutter_sent_delayed = shutter_first[3];
