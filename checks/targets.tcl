@@ -221,18 +221,21 @@ if {$shutter eq "NULL" || [$shutter getNet] eq "NULL"} {
         "[join $counts {, }]" "one count for all four"
 
     # Synthesis can merge equal station registers, which leaves one chain
-    # driving all four partitions across the die.
+    # driving all four partitions across the die. Only the pin register at
+    # the east edge is common to the four chains.
     set shared {}
     set owner [dict create]
     dict for {name stations} $arrived {
-        foreach station $stations {
+        foreach station [lrange $stations 1 end] {
             if {[dict exists $owner $station]} { lappend shared $station }
             dict lappend owner $station $name
         }
     }
     set shared [lsort -unique $shared]
-    target "shutter chains apart" [expr {![llength $shared]}] \
-        "[llength $shared] registers shared between partitions" "a chain of its own for each"
+    set pin_registers [lsort -unique [lmap stations [dict values $arrived] { lindex $stations 0 }]]
+    target "shutter chains apart" [expr {![llength $shared] && [llength $pin_registers] == 1}] \
+        "[llength $pin_registers] pin registers, [llength $shared] stations shared" \
+        "one pin register, a chain of its own for each partition"
 }
 
 # ----------------------------------------------------------------------------

@@ -20,10 +20,11 @@ set outside_ahb [at_mean_arrival clk_ahb]
 # ----------------------------------------------------------------------------
 # Resets, east edge
 # ----------------------------------------------------------------------------
-set_input_delay {*}$outside_det -max 0.0 [get_ports rst_det_n]
-set_input_delay {*}$outside_det -min 0.0 [get_ports rst_det_n]
-set_input_delay {*}$outside_ahb -max 0.0 [get_ports rst_ahb_n]
-set_input_delay {*}$outside_ahb -min 0.0 [get_ports rst_ahb_n]
+# Both resets are asynchronous. Their delay counts from the clock's source
+# rather than the registers' mean arrival, so that the mode files' bound
+# covers the wire from the pin alone and not the tree's latency as well.
+set_input_delay -clock clk_det 0.0 [get_ports rst_det_n]
+set_input_delay -clock clk_ahb 0.0 [get_ports rst_ahb_n]
 
 # ----------------------------------------------------------------------------
 # Row slices, north edge, clk_det

@@ -110,6 +110,47 @@ set_dont_touch $row_nets
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 unset_dont_touch $row_nets
 
+# ----------------------------------------------------------------------------
+# Exchange repeaters above the keep-out
+# ----------------------------------------------------------------------------
+# The exchange between u_strip1 and u_strip2 crosses the 760 um gap above
+# the keep-out into partition pins of small gate area, and its met3 wires
+# broke the antenna rule after detailed routing (run 5). Each such net gets
+# a buffer midway across the gap, at its pins' height.
+set west_strip [$block findInst u_strip1]
+set east_strip [$block findInst u_strip2]
+set gap_x [expr {([[$west_strip getBBox] xMax] + [[$east_strip getBBox] xMin]) / 2.0 / $dbu}]
+
+set exchange_nets {}
+foreach net [$block getNets] {
+    set ends {}
+    set pin_y 0.0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {($inst eq $west_strip && [string match east_* $pin]) ||
+            ($inst eq $east_strip && [string match west_* $pin])} {
+            dict set ends [$inst getName] 1
+            set pin_y [expr {[[$iterm getBBox] yCenter] / double($dbu)}]
+        }
+    }
+    if {[dict size $ends] == 2} {
+        lappend exchange_nets [list [$net getName] $pin_y]
+    }
+}
+if {[llength $exchange_nets] != 18} {
+    error "place: [llength $exchange_nets] nets between u_strip1 and u_strip2, 18 expected"
+}
+
+set repeater 0
+foreach item [lsort -index 0 $exchange_nets] {
+    lassign $item name pin_y
+    insert_buffer -net [get_nets $name] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list $gap_x $pin_y] \
+        -buffer_name exchange_repeater_$repeater -net_name exchange_hop_$repeater
+    incr repeater
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # ----------------------------------------------------------------------------
