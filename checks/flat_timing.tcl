@@ -168,6 +168,48 @@ foreach strip $strips {
 }
 
 # ----------------------------------------------------------------------------
+# Long buses of the bus plan
+# ----------------------------------------------------------------------------
+# Each bus is found by the names of its station instances in the top's
+# netlist, or by the partition pins that it ends on. The worst slack
+# through their pins goes into the bus plan.
+set bus_members {
+    "shutter"                       {instances {*g_shutter*}}
+    "detector reset tree"           {pins rst_det_n}
+    "configuration bus"             {instances {u_east_config/* u_west_config/*}}
+    "trim bus"                      {instances {u_west_trim_station/*}}
+    "readout bus"                   {instances {u_readout/station_*}}
+    "status pulses"                 {instances {u_status_station/*}}
+    "u_strip1 to u_strip2 exchange" {instances {exchange_repeater*}}
+    "scan chains"                   {instances {*lockup*}}
+}
+set top_cells [get_cells *]
+set buses {}
+dict for {bus member} $bus_members {
+    lassign $member kind patterns
+    set pins {}
+    if {$kind eq "pins"} {
+        foreach strip $strips { lappend pins {*}[get_pins -quiet $strip/$patterns] }
+    } else {
+        foreach cell $top_cells {
+            set name [string map {\\ {}} [get_full_name $cell]]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend pins {*}[get_pins -quiet -of_objects $cell]
+                    break
+                }
+            }
+        }
+    }
+    if {![llength $pins]} {
+        fail "bus \"$bus\" has no pins in the flat netlist"
+        continue
+    }
+    set slack [slack_of [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]]
+    dict set buses $bus [expr {$slack eq "" ? "unconstrained" : $slack}]
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival at partition port registers
 # ----------------------------------------------------------------------------
 # Ideal clocks in a dry run give every register the same arrival, so the
@@ -260,6 +302,11 @@ puts [format "%-9s %10s  %s" partition "slack (ns)" "endpoint of the worst path 
 dict for {strip entry} $crossing {
     lassign $entry slack endpoint
     puts [format "%-9s %10s  %s" $strip $slack $endpoint]
+}
+puts ""
+puts [format "%-30s %10s" bus "slack (ns)"]
+dict for {bus slack} $buses {
+    puts [format "%-30s %10s" $bus $slack]
 }
 puts ""
 if {$dry} {

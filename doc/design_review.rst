@@ -237,10 +237,12 @@ dead-time slot from strip 3's strobe output".
        Latency stays at 4 edges in every strip, but the stations planned
        south of each partition do not exist.
      - moderate
-     - None yet. The station registers must be kept apart in synthesis
-       (a kept hierarchy or keep attributes).
-     - check-targets ("shutter chains apart")
-     - open
+     - Each station is an instance of csc_top_station of its own, which the
+       hierarchical synthesis keeps, so each strip has a chain of two
+       registers after the common pin register (plan, section 4.3).
+     - check-targets ("shutter chains apart"), test=shutter
+     - pass (placed top at commit "Shutter stations as separate
+       instances", each chain south of its partition)
    * - SR-11
      - The scan stitch scripts left the RTL's tie and port buffer on a net
        still named scan_out[k], so the written netlist drove every scan_out
@@ -251,3 +253,15 @@ dead-time slot from strip 3's strobe output".
      - check-scan, checks/netlist.tcl
      - pass (run 6: 2 partition chains of 617, top chains of 895, 896 and
        86 shift through)
+   * - SR-12
+     - From a random start, a reset synchronizer can already sit low, so
+       its registers see no falling edge and clear only at the next clock
+       edge. The bench judged rdo_valid and the first SRAM writes before
+       that edge, so every gatesim run failed from two of the random starts.
+     - moderate
+     - The bench judges outputs from the first clock edge inside the
+       power-up reset and drops SRAM writes registered up to that edge. A
+       reset asserted later is judged at once, as before.
+     - gatesim on both levels; all ten runs from 45 random starts on the
+       RTL
+     - pass on the RTL

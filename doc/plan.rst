@@ -754,8 +754,8 @@ readout bus                    one command delay register to the      met3, met4
                                for the west pair, skid buffer of 8
 status pulses                  one 12-bit station eastward            met3, met4  above the keep-out,     to be measured
                                                                                   about 0.6 mm
-u_strip1 to u_strip2 exchange  none                                   met3        none, straight above    to be measured
-                                                                                  the keep-out, 760 um
+u_strip1 to u_strip2 exchange  none, a buf_4 on each net midway       met3        none, straight above    to be measured
+                               across the gap                                     the keep-out, 760 um
 scan chains                    16 lockup latches                      met2, met3  below the keep-out,     to be measured
                                                                                   about 0.5 mm
 =============================  =====================================  ==========  ======================  ==============
