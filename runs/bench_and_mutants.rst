@@ -32,6 +32,7 @@ Bench                             General      Control        Survivors
 ================================  ===========  =============  ==========
 commit 58f88c4                    28 of 30     17 of 20       5
 commit 45229da                    28 of 30     19 of 20       1
+commit 69277c1                    29 of 30     19 of 20       2
 ================================  ===========  =============  ==========
 
 Four survivors got better tests: test mode's reset bypass, energy-exact bins
@@ -39,6 +40,14 @@ from per-pixel trims, strobes paused past the drain, and detector-domain wait
 states. The one left, the clock-gate enable of u_rebin3's readout commands,
 changes only u_hist3's address pins while its port is idle, which no port can
 show. The partition level's own draw is listed in section 3.
+
+The draw at commit 69277c1, with the shutter stations as separate instances,
+kept that survivor and added one: the first shutter station of strip 2 left
+without its reset. That register is reloaded from the shutter on the first
+edge after the reset ends and reaches the partition one edge later, while
+the interface specification allows the first strobe only 8 cycles after the
+reset, so the stale value is never captured with a row. No test can show it
+within the specification, and none was added.
 
 3. Partition mutants
 ====================

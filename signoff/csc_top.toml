@@ -26,13 +26,18 @@ sdc  = ["constraints/csc_top/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# Neither the SRAM's LEF nor the partition's abstract gives its inputs a
+# gate area. The flow reads run-time copies with 0.06 um2 on every input,
+# so that its antenna repair sees the nets into them, and these are named
+# here as well.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/csc_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/csc_tb_pkg.sv", "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "csc_strip"
-lef  = "build/csc_strip/csc_strip.lef"
+lef  = "build/csc_top/views/csc_strip.lef"
 gds  = "build/csc_strip/final.gds"
 lib  = { slow = "build/csc_strip/csc_strip_ss_100C_1v60.lib", typical = "build/csc_strip/csc_strip_tt_025C_1v80.lib", fast = "build/csc_strip/csc_strip_ff_n40C_1v95.lib" }
 

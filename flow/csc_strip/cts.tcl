@@ -27,6 +27,65 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+# The tree builder can group the last registers of a gated net into one
+# leaf on both sides of its buffer. One such leaf reached 330 um west and
+# 180 um east and gave 152 ps of clock slew at the typical corner, where
+# sign-off allows 150 (run 7). The loads on the far side of a leaf that
+# reaches beyond 250 um move to a clkbuf_8 of their own at their centroid,
+# fed from the same net as the leaf. Buffers that drive other clock buffers
+# are branches of the tree and keep their loads.
+set block [ord::get_db_block]
+set reach_limit [expr {250 * [$block getDbUnitsPerMicron]}]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match *clkbuf* [[$inst getMaster] getName]]} { lappend leaves $inst }
+}
+foreach leaf $leaves {
+    set output_net [[$leaf findITerm X] getNet]
+    if {$output_net eq "NULL"} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set sides {west {} east {}}
+    set reach {west 0 east 0}
+    set branch 0
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} { set branch 1 }
+        lassign [[$iterm getInst] getLocation] x y
+        set side [expr {$x < $leaf_x ? "west" : "east"}]
+        dict lappend sides $side $iterm
+        dict set reach $side [expr {max([dict get $reach $side], abs($x - $leaf_x) + abs($y - $leaf_y))}]
+    }
+    set far [expr {[dict get $reach west] > [dict get $reach east] ? "west" : "east"}]
+    set moved [dict get $sides $far]
+    if {$branch || [dict get $reach $far] <= $reach_limit || [llength $moved] == [llength [$output_net getITerms]] - 1} continue
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name [$leaf getName]
+    set split [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] ${name}_split_buffer]
+    $split setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $split setPlacementStatus PLACED
+    [$split findITerm A] connect [[$leaf findITerm A] getNet]
+    set split_net [odb::dbNet_create $block ${name}_split]
+    $split_net setSigType CLOCK
+    [$split findITerm X] connect $split_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    puts [format "Wide leaf %s: %d %s loads up to %.0f um away moved to %s" $name [llength $moved] $far \
+        [expr {[dict get $reach $far] / double([$block getDbUnitsPerMicron])}] [$split getName]]
+}
+global_connect
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

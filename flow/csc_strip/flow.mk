@@ -13,9 +13,11 @@ STRIP_SDC     := $(wildcard constraints/csc_strip/*.sdc)
 STRIP_CORNERS := flow/csc_strip/corners.tcl
 STRIP_VIEWS   := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# Every tool run takes 4 threads on its own 4 cores.
+# Every tool run takes 4 threads on its own 4 cores, unless make signoff
+# gives the partition 8 while nothing else runs.
 STRIP_CPUS     ?= 4-7
-STRIP_OPENROAD := taskset -c $(STRIP_CPUS) $(OPENROAD)
+STRIP_THREADS  ?= $(NUM_CORES)
+STRIP_OPENROAD := taskset -c $(STRIP_CPUS) openroad -no_init -exit -threads $(STRIP_THREADS)
 
 .PHONY: strip-synth strip-floorplan strip-pdn strip-place strip-cts strip-route strip-final \
         strip-abstract strip-early strip-signoff ci-strip

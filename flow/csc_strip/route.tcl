@@ -47,10 +47,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "Global route"
 
-# Slew and capacitance keep 20% in hand for the diodes that the antenna
-# rounds after detailed routing add. Without it, one such diode took a net
-# to 108.6 fF against the limit of 82.4 fF at sign-off (run 4).
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and capacitance keep 40% in hand for the diodes that the antenna
+# rounds add and for the detailed router's detours. With 20%, a detour
+# took an a31oi_1 to 67 fF against its limit of 40 fF and its load to a
+# slew of 2.4 ns at sign-off (run 7).
+repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
