@@ -35,6 +35,8 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 5c     7c1674c   csc_top    final         -0.034    -0.034  -0.390    0            0        166,410 / 6600 x 1100
 6      5c26303   csc_strip  placement     +0.240    0.000   -0.050    not run      not run  placed again, same figures
 6      5c26303   csc_top    placement     +0.243    0.000   +0.166    not run      not run  placed again, same figures
+7a     e31b048   csc_strip  global route  +0.110    0.000   +0.034    0            not run  not recorded / 1100.28 x 168.64
+7b     e31b048   csc_strip  final         +0.264    0.000   +0.040    0            0        97,913 / 1100.28 x 168.64
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -52,7 +54,8 @@ the global route which followed. Its later rows have the row nets left
 untouched by repair, so their hold figure is that of the row inputs, which
 is left to the partition's input budget. Its final row is timed on the
 platform's nominal extraction at both corners, and 11 nets still break the
-antenna rule there.
+antenna rule there. Run 7 routed the partition on 8 threads from its
+clock tree at commit e31b048, and its final row is sign-off's.
 
 2. Records
 ==========
@@ -69,5 +72,7 @@ antenna rule there.
   shift through every chain once fixed.
 - bench_and_mutants.rst: the reset-edge miss found by the bench and the
   mutant survivors.
+- run7_strip_rerouted.rst: the partition routed at the fixed stitch, its
+  whole sign-off run with two misses, and the ECO that the router refused.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.
