@@ -29,6 +29,13 @@ proc report_slack {stage} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# Repair at global route stopped on a clock net with the tree's non-default
+# rules in place (GRT-0183, heap underflow), so the clock nets are routed
+# with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # Nothing is routed above met4, which the top keeps for its own wires and
 # which carries the partition's supply pins. Pin access alone fills about
 # two thirds of met1, so met1 keeps most of its capacity and met2 gives up
