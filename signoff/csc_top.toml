@@ -89,6 +89,43 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_out*", "u_strip*/scan_in*"]
 stage  = "layout"
-reason = "the top's own flops are swapped for scan flops and stitched after global placement"
+reason = "the top's own flops are swapped for scan flops and stitched after global placement, and the partitions' scan inputs, tied low in the RTL, join the chains"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup*"]
+reason = "lockup latches where a chain enters and leaves each partition, which is clocked apart from the top's registers"
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.bridge_request", "u_registers.bridge_acknowledge"]
+reason = "request and acknowledge of the bridge between clk_ahb and clk_det, each into a two-stage csc_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_det_n", "rst_ahb_n"]
+modes  = ["func"]
+reason = "each reset pin reaches only the csc_reset_sync of each domain, which asserts at once and releases on that domain's clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.bridge_address", "u_ahb.bridge_write", "u_ahb.bridge_write_data"]
+reason = "held by the AHB side from the request until the acknowledge, and taken in the detector domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.bridge_read_data", "u_registers.bridge_error"]
+reason = "held by the detector side from the acknowledge until the request falls, and taken in the AHB domain only on the synchronized acknowledge"

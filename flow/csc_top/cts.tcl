@@ -322,13 +322,36 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
+# SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin joins the leaf net nearest to it, which is driven by
-# a clock buffer whose other loads are registers.
-set leaf_nets {}
+# Each SRAM clock pin gets a clkbuf_8 of its own, fed from the register leaf
+# nearest to it and placed beside that leaf's buffer, so the SRAM is clocked
+# one buffer after the registers and its long wire loads no register's
+# clock. Only leaves that reach the trunk through other buffers qualify,
+# since a leaf below a clock gate would gate the SRAM's clock too (run 8
+# hung the SRAMs on such leaves directly, and the workload's clear sweep
+# never ended on the final netlist).
+proc free_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        lappend found $inst {*}[free_buffers [[$inst findITerm X] getNet]]
+    }
+    return $found
+}
+set free {}
+foreach net $tap_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set free [[$iterm getInst] getName] 1 }
+    }
+    foreach inst [free_buffers $net] { dict set free [$inst getName] 1 }
+}
+
+set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+    if {![dict exists $free [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL"} continue
     set registers 0
@@ -336,28 +359,30 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal] || [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} continue
         if {[[$iterm getMTerm] getName] in {CLK GATE_N}} { incr registers }
     }
-    if {$registers} { lappend leaf_nets [list $net {*}[$inst getLocation]] }
+    if {$registers} { lappend leaves [list $net {*}[$inst getLocation]] }
 }
 
-set sram_report {}
 foreach iterm $sram_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
+    set best ""
     set distance 1e15
-    foreach entry $leaf_nets {
+    foreach entry $leaves {
         lassign $entry net lx ly
         set d [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$d < $distance} {
             set distance $d
-            set best $net
+            set best $entry
         }
     }
-    $iterm connect $best
-    lappend sram_report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$best getName] [format %.0f [expr {$distance / $dbu}]] um"
+    lassign $best net lx ly
+    set name [string map {/ _} clk_det_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
+    set tap [new_buffer sky130_fd_sc_hd__clkbuf_8 $name [expr {$lx / double($dbu) + 10}] [expr {$ly / double($dbu)}]]
+    [$tap findITerm A] connect $net
+    $iterm connect [output_net $tap $name]
+    puts [format "SRAM clock tap %s on %s, %.0f um from the pin" $name [$net getName] [expr {$distance / double($dbu)}]]
 }
-puts "SRAM clock pins on leaf nets:\n  [join $sram_report "\n  "]"
 
 # ----------------------------------------------------------------------------
 # Tap balance

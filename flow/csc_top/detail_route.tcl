@@ -20,7 +20,7 @@ detailed_route -output_drc build/csc_top/reports/route_drc.rpt \
 # Each round adds diodes and jumpers and routes the changed nets again.
 set antenna_log build/csc_top/reports/route_antenna_rounds.txt
 set rounds [open $antenna_log w]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas]
     puts $rounds "round $round: $violations nets break the antenna rule"
     if {!$violations} break
