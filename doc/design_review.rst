@@ -110,9 +110,11 @@ dead-time slot from strip 3's strobe output".
      - Top met4 straps only over the top's own cells and channels, and met5
        joins the SRAM ring edges and partition straps by via4 (plan,
        section 7).
-     - the pdn stage of run 3 builds the grid and check_power_grid passes.
-       Routing shorts and LVS at the top have not run
-     - open
+     - top sign-off of run 8: grid (7 of 7), routing (no short or open)
+       and macros pass with the SRAMs and partitions connected. LVS passed
+       10 of 11 items and failed on the partition's cell in the top GDS,
+       which differs from the partition's own GDS
+     - open (LVS)
    * - DR-9
      - The west SRAM row was sized without end slots. After three SRAMs and
        two 60 um gaps only about 71 um was left for the pin slots at both
@@ -121,11 +123,10 @@ dead-time slot from strip 3's strobe output".
      - Outline 6,600 x 1,100 um with a west group of 2,289.3 um including
        60 um end slots, and the port 1 address pins counted in the channel
        budgets (plan, section 6).
-     - the floorplan check in CI passes (SRAM gaps and end slots). The
-       flow has not run the top's global route. A trial route gave
-       overflow, traced to the SRAM obstruction inset and the
-       row_strobe[3] net, both fixed since
-     - open
+     - the floorplan check in CI passes (SRAM gaps and end slots), and
+       the top's global routes of runs 5 and 8 end with no overflowed
+       gcell
+     - pass
    * - DR-10
      - The bin rules disagree when the offsets reorder the thresholds
        (T0 = 471, T1 = 428, energy 435).
@@ -265,3 +266,23 @@ dead-time slot from strip 3's strobe output".
      - gatesim on both levels; all ten runs from 45 random starts on the
        RTL
      - pass on the RTL
+   * - SR-13
+     - The top's tree stage hung each SRAM clock pin on the nearest register
+       leaf, and most of those leaves lay below clock gates of the rebin
+       stages, so the SRAMs were clocked only when that stage was enabled.
+       The clear sweep never ended on the final netlist, and equiv found
+       every SRAM clock pin changed (run 8).
+     - serious
+     - Each SRAM clock pin gets a clkbuf_8 of its own, fed from the nearest
+       leaf that reaches the trunk through buffers alone (plan, section
+       8.1).
+     - signoff equiv and gatesim at the top
+     - fixed in the tree stage, top sign-off not yet run on it
+   * - SR-14
+     - With the partitions flush with the north edge, each row pin lay on
+       its partition pin, so the 516 row nets had no wire and no
+       parasitics, and sign-off's parasitics check failed them (run 8).
+     - minor
+     - The partitions stand 2 um below the north edge (plan, section 6.1).
+     - signoff parasitics at the top, the floorplan check
+     - fixed in the floorplan, top sign-off not yet run on it

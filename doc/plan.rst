@@ -121,9 +121,12 @@ of u_detector_reset_ahb. It is 1 from the assertion of rst_det_n until the
 second clk_ahb edge after the pin rises, and while it is 1 every access to a
 detector-domain register ends with ERROR.
 
-The synchronized detector reset drives one balanced buffer tree to every
+The synchronized detector reset drives one buffer tree to every
 detector-domain register, the four partitions included, so every register
-leaves reset on the same edge. The tree follows the clock trunk of section 8.
+leaves reset on the same edge. Its synchronizer is placed at the middle of
+the die, east of the keep-out, so that the tree reaches 3.3 mm each way
+rather than 6.6 mm from the east edge, and the raw pin's wire to it is
+bounded at 5.5 ns.
 The partition takes the already synchronized reset on rst_det_n and has no
 test_mode port, because the top applies the bypass ahead of it.
 
@@ -519,15 +522,17 @@ bottom   39.48 um     port 0 wiring                          port 0 wiring
 =======  ===========  =====================================  ======================================
 
 The placed instances are listed in the following table, all in R0. The
-partitions are flush with the north edge.
+partitions stand 2 um below the north edge, so that every row pin reaches
+its partition pin through a short met2 wire (run 8 found row nets without
+wire, which extraction cannot annotate, with the partitions flush).
 
 ========  ==========  ===========  ============================
 Instance  x (um)      y (um)       Size (um)
 ========  ==========  ===========  ============================
-u_strip0  20.24       931.36       1,100.28 x 168.64
-u_strip1  1,160.08    931.36       1,100.28 x 168.64
-u_strip2  3,020.36    931.36       1,100.28 x 168.64
-u_strip3  4,160.20    931.36       1,100.28 x 168.64
+u_strip0  20.24       929.36       1,100.28 x 168.64
+u_strip1  1,160.08    929.36       1,100.28 x 168.64
+u_strip2  3,020.36    929.36       1,100.28 x 168.64
+u_strip3  4,160.20    929.36       1,100.28 x 168.64
 u_hist0   60.26       39.48        683.1 x 416.54
 u_trim0   803.62      39.48        683.1 x 416.54
 u_hist1   1,546.98    39.48        683.1 x 416.54
@@ -669,13 +674,22 @@ activity of the sustained workload run.
 8.1 Clock trees
 ---------------
 
-clk_det enters at the east edge and runs west on a placed trunk along the
-middle band, detouring around the keep-out, with taps for each partition,
-each SRAM group and each register cluster. Each partition's clock pin is
-driven earlier than the top's registers by that partition's measured
-insertion delay (to be measured, since clock tree synthesis has not run).
-The SRAM clock pins hang on the register tree and have no separate macro
-tree. clk_ahb has a local tree at the east end.
+clk_det enters at the east edge and runs west on a placed trunk of
+clkbuf_16 stations along the middle band, detouring around the keep-out.
+Each station has a register tap, a gate tap for the clock gates near it,
+and feeds the partition tap nearest to it. Delay buffers ahead of each tap
+and each clock gate bring every group to the latest one at the slow corner,
+and each partition's clock pin to that arrival less the partition's
+insertion delay, which its Liberty view gives (2.49 ns at ss_100C_1v60 and
+0.92 ns at ff_n40C_1v95, run 7). A leaf whose loads reach beyond 250 um to
+one side gives those loads a clkbuf_8 of their own, at both levels.
+
+Each SRAM clock pin has a clkbuf_8 of its own, fed from the nearest leaf
+of the register tree that reaches the trunk through buffers alone, so the
+SRAMs are clocked one buffer after the registers and are never behind a
+clock gate. clk_ahb has a local tree at the east end, and delay buffers
+ahead of its two clock gates bring their registers to the mean of the free
+ones.
 
 8.2 Scan chains
 ---------------

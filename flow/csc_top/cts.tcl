@@ -322,6 +322,62 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
+# Wide leaves
+# ----------------------------------------------------------------------------
+# A leaf that reaches far to both sides of its buffer drags its clock edge.
+# 64 register clock pins came over the 150 ps sign-off bar at the typical
+# corner (run 8). The loads on the far side of a leaf that reaches beyond
+# 250 um move to a clkbuf_8 of their own at their centroid, fed from the same
+# net as the leaf. Buffers that drive other clock buffers keep their loads.
+set reach_limit [um 250]
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match *clkbuf* [[$inst getMaster] getName]]} { lappend clock_buffers $inst }
+}
+foreach leaf $clock_buffers {
+    set output_net [[$leaf findITerm X] getNet]
+    if {$output_net eq "NULL" || [[$leaf findITerm A] getNet] eq "NULL"} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set sides {west {} east {}}
+    set reach {west 0 east 0}
+    set branch 0
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match *clkbuf* [$master getName]]} { set branch 1 }
+        lassign [[$iterm getInst] getLocation] x y
+        set side [expr {$x < $leaf_x ? "west" : "east"}]
+        dict lappend sides $side $iterm
+        dict set reach $side [expr {max([dict get $reach $side], abs($x - $leaf_x) + abs($y - $leaf_y))}]
+    }
+    set far [expr {[dict get $reach west] > [dict get $reach east] ? "west" : "east"}]
+    set moved [dict get $sides $far]
+    if {$branch || [dict get $reach $far] <= $reach_limit || [llength $moved] == [llength [$output_net getITerms]] - 1} continue
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name [$leaf getName]
+    set split [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] ${name}_split_buffer]
+    $split setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $split setPlacementStatus PLACED
+    [$split findITerm A] connect [[$leaf findITerm A] getNet]
+    set split_net [odb::dbNet_create $block ${name}_split]
+    $split_net setSigType CLOCK
+    [$split findITerm X] connect $split_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    puts [format "Wide leaf %s: %d %s loads up to %.0f um away moved to %s" $name [llength $moved] $far \
+        [expr {[dict get $reach $far] / double($dbu)}] [$split getName]]
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin gets a clkbuf_8 of its own, fed from the register leaf
@@ -480,6 +536,70 @@ dict for {name group} $groups {
 }
 close $balance_report
 puts [read [open build/csc_top/reports/cts_balance.txt]]
+
+# ----------------------------------------------------------------------------
+# clk_ahb gates
+# ----------------------------------------------------------------------------
+# The AHB registers behind the address and data gates sit under smaller
+# trees than the free ones, and came up to 0.67 ns before the mean at
+# sign-off, over the port-skew bar of 3% of the period (run 8). Delay
+# buffers ahead of each gate bring its registers to the mean arrival of the
+# free registers.
+proc free_tree {net} {
+    set registers {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
+            lassign [free_tree [[$inst findITerm X] getNet]] below_registers below_gates
+            lappend registers {*}$below_registers
+            lappend gates {*}$below_gates
+        } elseif {[string match *dlclkp* $master]} {
+            lappend gates $inst
+        } else {
+            lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return [list $registers $gates]
+}
+
+lassign [free_tree $ahb_net] ahb_registers ahb_gates
+update_arrivals
+set ahb_target [mean_arrival $ahb_registers clk_ahb ss_100C_1v60]
+set ahb_added {}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set inserted 0
+    foreach gate $ahb_gates {
+        set registers [clock_leaves [[$gate findITerm GCLK] getNet]]
+        if {![llength $registers]} continue
+        set short [expr {$ahb_target - [mean_arrival $registers clk_ahb ss_100C_1v60]}]
+        if {$short > 0.45} {
+            set cell sky130_fd_sc_hd__clkdlybuf4s50_1
+        } elseif {$short > 0.07} {
+            set cell sky130_fd_sc_hd__clkbuf_2
+        } else {
+            continue
+        }
+        lassign [$gate getLocation] x y
+        set label [string map {/ _ \\ {} [ {} ] {}} [$gate getName]]
+        dict incr ahb_added $label
+        set step [dict get $ahb_added $label]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
+            -location [list [expr {$x / double($dbu) - 3 * $step}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${label}_delay_$step -net_name ${label}_delay
+        incr inserted
+    }
+    if {!$inserted} break
+    update_arrivals
+}
+foreach gate $ahb_gates {
+    set registers [clock_leaves [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    puts [format "clk_ahb gate %s: %d registers at %.3f ns, free registers at %.3f ns" [$gate getName] \
+        [llength $registers] [mean_arrival $registers clk_ahb ss_100C_1v60] $ahb_target]
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of the tree

@@ -58,10 +58,13 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 # ----------------------------------------------------------------------------
 # TSV keep-out
 # ----------------------------------------------------------------------------
+# Every routing layer is obstructed, so no via can stand there either. An
+# obstruction on a cut layer is streamed into the GDS as a drawn shape, and
+# the mcon one broke ct.1_b, ct.4 and m1.4 at sign-off (run 8).
 set keepout [list [um $keepout_x0] [um $keepout_y0] [um $keepout_x1] [um $keepout_y1]]
 odb::dbBlockage_create $block {*}$keepout
 foreach layer [$tech getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
+    if {[$layer getType] eq "ROUTING"} {
         odb::dbObstruction_create $block $layer {*}$keepout
     }
 }
@@ -94,7 +97,9 @@ foreach row [$block getRows] {
 # Partitions, north band
 # ----------------------------------------------------------------------------
 # Two partitions stand west of the keep-out and two east of it, in R0 and
-# flush with the north edge, with a channel of at most 40 um in each pair.
+# 2 um below the north edge, with a channel of at most 40 um in each pair.
+# Flush with the edge, each row pin lay on its partition pin, and the row
+# nets had no wire and no parasitics for sign-off to read (run 8).
 # Positions are on the met4 pitch, which the partition's width is a whole
 # number of, so every copy's pins stay on the top's tracks. u_strip0 keeps a
 # 20 um channel from the west edge, since its west exchange pins are tied
@@ -105,7 +110,8 @@ set strip_width   [expr {[$strip_master getWidth] / double($dbu)}]
 set strip_height  [expr {[$strip_master getHeight] / double($dbu)}]
 set strip_channel [snap 40.0 0.92 floor]
 set strip_margin  [snap 20.0 0.92 ceil]
-set strip_y       [expr {$die_height - $strip_height}]
+set row_stub      2.0
+set strip_y       [expr {$die_height - $strip_height - $row_stub}]
 
 set strips {}
 foreach inst [$block getInsts] {
