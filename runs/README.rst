@@ -37,6 +37,9 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 6      5c26303   csc_top    placement     +0.243    0.000   +0.166    not run      not run  placed again, same figures
 7a     e31b048   csc_strip  global route  +0.110    0.000   +0.034    0            not run  not recorded / 1100.28 x 168.64
 7b     e31b048   csc_strip  final         +0.264    0.000   +0.040    0            0        97,913 / 1100.28 x 168.64
+8a     69277c1   csc_top    clock tree    +0.253    0.000   +0.009    not run      not run  not recorded / 6600 x 1100
+8b     69277c1   csc_top    global route  +0.075    0.000   +0.005    0            not run  not recorded / 6600 x 1100
+8c     69277c1   csc_top    final         -0.664    -1.544  -0.037    0            9        168,220 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -55,7 +58,9 @@ untouched by repair, so their hold figure is that of the row inputs, which
 is left to the partition's input budget. Its final row is timed on the
 platform's nominal extraction at both corners, and 11 nets still break the
 antenna rule there. Run 7 routed the partition on 8 threads from its
-clock tree at commit e31b048, and its final row is sign-off's.
+clock tree at commit e31b048, and its final row is sign-off's. Run 8
+built the top on run 7's routed abstract, and its final row is sign-off's
+(TNS is the sum over the failing setup endpoints).
 
 2. Records
 ==========
@@ -74,5 +79,7 @@ clock tree at commit e31b048, and its final row is sign-off's.
   mutant survivors.
 - run7_strip_rerouted.rst: the partition routed at the fixed stitch, its
   whole sign-off run with two misses, and the ECO that the router refused.
+- run8_top_signoff.rst: the top on the routed abstract and its first whole
+  sign-off run, with each miss, its cause and its fix.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.
