@@ -72,3 +72,39 @@ levels, record                     the partition's run 7 says FAIL; no record   
 The fixes after SR-13 were written after this run, so the make signoff
 from a clean checkout that started at commit 0bb6224 carries only the SRAM
 clock, crossings and allowance fixes.
+
+3. Flat timing
+==============
+
+make check-flat read both levels' final netlists and sign-off's SPEF of
+run 7 (partition, one file read for each of the four copies) and run 8
+(top), in both modes at both corners. It failed in all four sessions, as
+it must on these misses::
+
+    func   ss_100C_1v60   setup      -0.867
+    u_strip0      -0.867  u_strip0/u_queue.u_event_gate.u_gate/GATE
+    u_strip1      -0.167  u_strip1/u_queue.u_event_gate.u_gate/GATE
+    func   ff_n40C_1v95   hold       -0.045
+    u_strip3      -0.045  u_strip3/east_strobe_out$_DFF_PN0_/D
+    Port registers: 1289, mean clk_det arrival 7.162 ns, worst offset 0.706 ns at u_strip0/input_pixels[72]$_DFF_P_/CLK (bar 0.300 ns)
+    Miss: 516 drivers have parasitics on part of their loads only, {row_pixels[0]} ...
+
+The worst flat path is the detector reset into u_strip0's event clock gate,
+0.20 ns worse than the top's own figure, which reads the partition's view
+and stops at its pin. u_strip0's registers arrive 0.71 ns early against the
+flat mean, the partition pin offset that the extracted trunk left. The
+worst flat slack of each bus at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold), functional mode, is given in the following table.
+
+=============================  ==========  ==========
+Bus                            Setup (ns)  Hold (ns)
+=============================  ==========  ==========
+shutter                        +1.812      +0.196
+detector reset tree            -0.867      +1.161
+configuration bus              +0.377      +0.035
+trim bus                       +0.153      +0.011
+readout bus                    +3.705      -0.017
+status pulses                  +1.798      +0.033
+u_strip1 to u_strip2 exchange  +4.094      +0.360
+scan chains                    +0.153      +0.029
+=============================  ==========  ==========
