@@ -26,6 +26,13 @@ sdc  = ["constraints/csc_strip/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets, functional mode, against the mean clock arrival
 # ----------------------------------------------------------------------------
+# The top's reset tree takes at least 0.5 ns to any partition pin. This
+# entry stands first, so that it binds the reset ahead of the default.
+[[timing.port]]
+name      = "rst_det_n"
+input_ns  = [0.5, 5.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 4.0]
@@ -36,10 +43,6 @@ load_ff   = 10
 [[timing.port]]
 name     = "row_*"
 input_ns = [0.0, 7.0]
-
-[[timing.port]]
-name     = "rst_det_n"
-input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name     = "*_pixel_in*"

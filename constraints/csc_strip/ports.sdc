@@ -25,11 +25,13 @@ set outside [at_mean_arrival clk_det]
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
-# The top releases the reset from one synchronizer through a balanced tree
+# The top releases the reset from one synchronizer through a buffer tree
 # across the die. Its 5.0 ns leaves the partition's own reset buffers about
-# 5.5 ns before the recovery check.
+# 5.5 ns before the recovery check. That tree takes 0.5 ns at least to the
+# nearest partition pin, which the removal check of the partition's late
+# registers needs (it missed by 0.070 ns against 0.0, run 9).
 set_input_delay {*}$outside -max 5.0 [get_ports rst_det_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_det_n]
+set_input_delay {*}$outside -min 0.5 [get_ports rst_det_n]
 
 # ----------------------------------------------------------------------------
 # Row slice, north edge
