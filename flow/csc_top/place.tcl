@@ -102,42 +102,12 @@ if {![llength $reset_cells]} {
 }
 
 # ----------------------------------------------------------------------------
-# Trim read registers
-# ----------------------------------------------------------------------------
-# A bus read of a trim table leaves the SRAM on the falling edge, so its
-# register has half a cycle. Global placement put those registers near the
-# register block at the east end, and the read data missed setup by
-# 0.17 ns at global route over 4.1 ns of wire (run 10). Each one is held in
-# the bottom channel below its SRAM's dout0 pin through global placement.
-set read_cells {}
-foreach port {0 1} {
-    set sram [$block findInst u_trim$port/u_macro]
-    if {$sram eq "NULL"} {
-        error "place: no SRAM u_trim$port/u_macro"
-    }
-    foreach iterm [$sram getITerms] {
-        if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        set box [$iterm getBBox]
-        foreach load [[$iterm getNet] getITerms] {
-            set inst [$load getInst]
-            if {![string match u_trim_port$port/read_data* [$inst getName]]} continue
-            $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {round(12.0 * $dbu)}]
-            $inst setPlacementStatus FIRM
-            lappend read_cells $inst
-        }
-    }
-}
-if {[llength $read_cells] != 64} {
-    error "place: [llength $read_cells] trim read registers found, 64 expected"
-}
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55
-foreach inst [concat $reset_cells $read_cells] { $inst setPlacementStatus PLACED }
+foreach inst $reset_cells { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Scan chains

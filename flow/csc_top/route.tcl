@@ -79,20 +79,12 @@ global_connect
 # reaches registers at the east end, so it is repaired again on the routed
 # wire lengths. The repair's new cells are routed incrementally, and the
 # row nets stay untouched as in the tree stage.
-#
-# Slew and capacitance keep half their limits in hand, because the
-# detailed route's antenna rounds add diodes on weak nets: with 20%, 1,622
-# pins broke the slew limit at sign-off (run 8). Hold is repaired here as
-# well, since the routed tree differs from the placement estimate.
 estimate_parasitics -global_routing
 set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
 set_dont_touch $row_nets
 set congestion build/csc_top/reports/route_congestion.rpt
 file delete $congestion
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 50
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
