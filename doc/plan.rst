@@ -123,10 +123,10 @@ detector-domain register ends with ERROR.
 
 The synchronized detector reset drives one buffer tree to every
 detector-domain register, the four partitions included, so every register
-leaves reset on the same edge. Its synchronizer is placed at the middle of
-the die, east of the keep-out, so that the tree reaches 3.3 mm each way
-rather than 6.6 mm from the east edge, and the raw pin's wire to it is
-bounded at 5.5 ns.
+leaves reset on the same edge. Its synchronizer is placed by the placer near
+the east edge, and the tree to u_strip0 takes about 4.7 ns, which misses the
+partition's reset budget (run 9). Holding the synchronizer at the middle of
+the die was tried in run 10 and is not yet in the flow.
 The partition takes the already synchronized reset on rst_det_n and has no
 test_mode port, because the top applies the bypass ahead of it.
 
@@ -681,15 +681,13 @@ and feeds the partition tap nearest to it. Delay buffers ahead of each tap
 and each clock gate bring every group to the latest one at the slow corner,
 and each partition's clock pin to that arrival less the partition's
 insertion delay, which its Liberty view gives (2.49 ns at ss_100C_1v60 and
-0.92 ns at ff_n40C_1v95, run 7). A leaf whose loads reach beyond 250 um to
-one side gives those loads a clkbuf_8 of their own, at both levels.
+0.92 ns at ff_n40C_1v95, run 7). In the partition, a leaf whose loads
+reach beyond 250 um to one side gives those loads a clkbuf_8 of their own.
 
 Each SRAM clock pin has a clkbuf_8 of its own, fed from the nearest leaf
 of the register tree that reaches the trunk through buffers alone, so the
 SRAMs are clocked one buffer after the registers and are never behind a
-clock gate. clk_ahb has a local tree at the east end, and delay buffers
-ahead of its two clock gates bring their registers to the mean of the free
-ones.
+clock gate. clk_ahb has a local tree at the east end.
 
 8.2 Scan chains
 ---------------

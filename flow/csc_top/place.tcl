@@ -78,36 +78,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Detector reset synchronizer
-# ----------------------------------------------------------------------------
-# The synchronized detector reset reaches every partition and most of the
-# top's registers across the whole die. Placed by its pin at the east end,
-# its tree took 4.7 ns to u_strip0, and that partition's reset missed its
-# budget by 0.66 ns (run 8). The synchronizer is held at the middle of the
-# die through global placement, east of the keep-out and above the SRAMs,
-# so that its tree reaches half as far. The raw pin's wire to it has its own
-# bound of 5.5 ns.
-set reset_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set reset_y [expr {round(600.0 * $dbu)}]
-set reset_cells {}
-foreach inst [$block getInsts] {
-    if {[string match u_resets/u_detector_reset/* [$inst getName]]} {
-        $inst setLocation $reset_x $reset_y
-        $inst setPlacementStatus FIRM
-        lappend reset_cells $inst
-    }
-}
-if {![llength $reset_cells]} {
-    error "place: no cells of u_resets/u_detector_reset"
-}
-
-# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55
-foreach inst $reset_cells { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Scan chains
