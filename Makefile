@@ -104,7 +104,7 @@ signoff:
 	$(MAKE) -k -j 2 strip-signoff top-final || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) check-own CHECK_STRIP_ODB=$(STRIP_DIR)/final.odb CHECK_TOP_ODB=$(TOP_DIR)/final.odb || status=1; \
+	$(MAKE) -k check-own CHECK_STRIP_ODB=$(STRIP_DIR)/final.odb CHECK_TOP_ODB=$(TOP_DIR)/final.odb || status=1; \
 	exit $$status
 
 # ============================================================================

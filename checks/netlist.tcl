@@ -39,7 +39,14 @@ if {[info exists ::env(NETLIST_SWAP)] && $::env(NETLIST_SWAP) ne ""} {
     puts "Swapped the scan inputs of $::env(NETLIST_SWAP)"
 }
 
-write_verilog $::env(NETLIST_OUT)
+# Fill and decap cells of a final database carry no logic and have no model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {__(fill|decap)_\d+$} [$master getName]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 
 # ----------------------------------------------------------------------------
 # Nets written under a port's name

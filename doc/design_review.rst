@@ -110,10 +110,11 @@ dead-time slot from strip 3's strobe output".
      - Top met4 straps only over the top's own cells and channels, and met5
        joins the SRAM ring edges and partition straps by via4 (plan,
        section 7).
-     - top sign-off of run 8: grid (7 of 7), routing (no short or open)
-       and macros pass with the SRAMs and partitions connected. LVS passed
-       10 of 11 items and failed on the partition's cell in the top GDS,
-       which differs from the partition's own GDS
+     - top sign-off of runs 8 and 9: grid (7 of 7), routing (no short or
+       open) and macros pass with the SRAMs and partitions connected. LVS
+       passed 10 of 11 items and failed on the partition's cell in the top
+       GDS, where the platform's copies of the cells merged with the kit's.
+       The top's stream now takes the kit's cells, not yet run
      - open (LVS)
    * - DR-9
      - The west SRAM row was sized without end slots. After three SRAMs and
@@ -276,8 +277,9 @@ dead-time slot from strip 3's strobe output".
      - Each SRAM clock pin gets a clkbuf_8 of its own, fed from the nearest
        leaf that reaches the trunk through buffers alone (plan, section
        8.1).
-     - signoff equiv and gatesim at the top
-     - fixed in the tree stage, top sign-off not yet run on it
+     - signoff gatesim, power and ir at the top
+     - pass (run 9: all 20 gatesim runs on both netlists, and the
+       workload's power and IR drop)
    * - SR-14
      - With the partitions flush with the north edge, each row pin lay on
        its partition pin, so the 516 row nets had no wire and no

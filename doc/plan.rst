@@ -744,31 +744,31 @@ The worst top path starts at u_trim0's dout0 on the SRAM's south edge.
 
 The long buses are listed in the following table with the stations as built.
 The slack of each bus is the worst flat setup slack with extracted
-parasitics at the slow corner, which no run has measured yet. The layers
-and detours are those planned, since the top has not been routed.
+parasitics at the slow corner in functional mode, from run 9. The layers
+and detours are those planned.
 
 =============================  =====================================  ==========  ======================  ==============
 Bus                            Stations                               Layers      Detour                  Worst flat
                                                                                                           slack
 =============================  =====================================  ==========  ======================  ==============
-shutter and dead time          pin register at the east end, then     met3, met4  above the keep-out,     to be measured
+shutter and dead time          pin register at the east end, then     met3, met4  above the keep-out,     +2.222
                                four equal chains of two, the second               about 0.6 mm, strips
                                south of each partition                            0 and 1
-detector reset tree            none, a balanced buffer tree from the  met3, met4  with the clock trunk    to be measured
+detector reset tree            none, a balanced buffer tree from the  met3, met4  with the clock trunk    -0.736
                                east end, recovery timed
-configuration bus              register block, station E (strips 2,   met3, met4  above the keep-out,     to be measured
+configuration bus              register block, station E (strips 2,   met3, met4  above the keep-out,     +0.582
                                3), station W (strips 0, 1)                        about 0.6 mm
-trim bus                       one request station to u_trim0, none   met3, met4  none, runs in the       to be measured
+trim bus                       one request station to u_trim0, none   met3, met4  none, runs in the       +0.270
                                to u_trim1, read data from a local                 bottom channel below
                                register beside each table                         the keep-out
-readout bus                    one command delay register to the      met3, met4  below the keep-out,     to be measured
+readout bus                    one command delay register to the      met3, met4  below the keep-out,     +3.569
                                east pair, one 64-bit merge station                about 0.5 mm
                                for the west pair, skid buffer of 8
-status pulses                  one 12-bit station eastward            met3, met4  above the keep-out,     to be measured
+status pulses                  one 12-bit station eastward            met3, met4  above the keep-out,     +3.392
                                                                                   about 0.6 mm
-u_strip1 to u_strip2 exchange  none, a buf_4 on each net midway       met3        none, straight above    to be measured
+u_strip1 to u_strip2 exchange  none, a buf_4 on each net midway       met3        none, straight above    +3.317
                                across the gap                                     the keep-out, 760 um
-scan chains                    16 lockup latches                      met2, met3  below the keep-out,     to be measured
+scan chains                    16 lockup latches                      met2, met3  below the keep-out,     +0.270
                                                                                   about 0.5 mm
 =============================  =====================================  ==========  ======================  ==============
 

@@ -40,6 +40,10 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 8a     69277c1   csc_top    clock tree    +0.253    0.000   +0.009    not run      not run  not recorded / 6600 x 1100
 8b     69277c1   csc_top    global route  +0.075    0.000   +0.005    0            not run  not recorded / 6600 x 1100
 8c     69277c1   csc_top    final         -0.664    -1.544  -0.037    0            9        168,220 / 6600 x 1100
+9a     0bb6224   csc_strip  final         +0.020    0.000   +0.054    0            0        98,481 / 1100.28 x 168.64
+9b     0bb6224   csc_top    global route  +0.031    0.000   -0.027    0            not run  not recorded / 6600 x 1100
+9c     0bb6224   csc_top    final         -0.361    -0.690  -0.017    0            9        170,136 / 6600 x 1100
+10     3b547f8   csc_top    global route  -0.169    -0.381  +0.019    0            not run  stopped at global route
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -60,7 +64,10 @@ platform's nominal extraction at both corners, and 11 nets still break the
 antenna rule there. Run 7 routed the partition on 8 threads from its
 clock tree at commit e31b048, and its final row is sign-off's. Run 8
 built the top on run 7's routed abstract, and its final row is sign-off's
-(TNS is the sum over the failing setup endpoints).
+(TNS is the sum over the failing setup endpoints). Run 9 is make signoff
+from a clean checkout, and its partition row is the sign-off run on its
+database with the reset budget of commit 2dd0e7f. Run 10's row is its
+second attempt, stopped by the stage's own bound.
 
 2. Records
 ==========
@@ -81,5 +88,11 @@ built the top on run 7's routed abstract, and its final row is sign-off's
   whole sign-off run with two misses, and the ECO that the router refused.
 - run8_top_signoff.rst: the top on the routed abstract and its first whole
   sign-off run, with each miss, its cause and its fix.
+- run9_make_signoff.rst: make signoff from a clean checkout, both levels'
+  sign-off, the hand-off views and the own checks.
+- run10_top_trials.rst: fixes for the top tried in the working tree, none
+  past global route.
+- signoff.csv: the figures of the partition's sign-off run of run 9 on its
+  own database, written by signoff run --record.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.

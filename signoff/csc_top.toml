@@ -89,9 +89,9 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*", "u_strip*/scan_in*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "the top's own flops are swapped for scan flops and stitched after global placement, and the partitions' scan inputs, tied low in the RTL, join the chains"
+reason = "the top's own flops are swapped for scan flops and stitched after global placement"
 
 [[allow]]
 what   = "latch"

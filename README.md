@@ -9,73 +9,64 @@ against four thresholds and counts it in one of six 512 x 32 SRAMs, and reads
 the histograms out on a 64-bit stream at the end of each frame. Trims and
 thresholds are written over a 32-bit AHB-Lite slave.
 
-![csc_top placed, run 3](runs/csc_top_placed.png)
+![csc_top routed, run 9](runs/csc_top_routed.png)
 
-The design is not signed off. Both levels are placed on the designed
-floorplan. The top has a clock tree, routing and a GDS (run 5, with the
-partition as its placed abstract). The partition is routed to GDS and has
-had one whole sign-off run (run 4): drc, lvs, routing, antenna and clocks
-pass, and the misses (structure, slack, electrical, gatesim, record) stand
-in signoff/pending with their figures. The top has had no whole sign-off
-run yet.
+The design is not signed off. make signoff has run once from a clean
+checkout (run 9, commit 0bb6224): both levels were built to GDS and signed
+off whole. The partition then gave SIGNOFF OPEN on run 9's database with
+only one net's slew and capacitance open (run 9, recorded in
+runs/signoff.csv). The top failed sign-off on the misses listed in
+signoff/pending. The RTL is frozen at commit 38a6b42.
 
 ## Targets
 
 The targets of the requirements are compared with the measured results in
-the following table. Placed figures use ideal clocks and estimated
-parasitics, and the SRAM has only a typical timing view, so they are
-estimates. Runs are listed in [runs/README.rst](runs/README.rst).
+the following table. Routed figures are sign-off's, with its own
+extraction and 5% derates. The SRAM has only a typical timing view, so
+every path through it is an estimate. Runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_det setup, ss_100C_1v60, placed | within 5% of 11.111 ns (WNS >= -0.55 ns) | csc_strip +0.240 ns, csc_top +0.243 ns | run 3 |
-| clk_ahb setup, placed | 22.222 ns | +7.379 ns | run 3 |
-| Hold, ff_n40C_1v95, placed | >= 0 | csc_strip -0.050 ns (before hold repair), csc_top +0.085 ns | run 3 |
+| csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.020 ns | run 9 |
+| csc_strip hold, routed | >= 0 | +0.054 ns | run 9 |
+| csc_top setup, ss_100C_1v60, routed | >= 0 | -0.361 ns (reset into u_strip0, 2 endpoints) | run 9 |
+| csc_top hold, ff_n40C_1v95, routed | >= 0 | -0.017 ns (3 endpoints) | run 9 |
+| Flat timing, both levels, extracted | met | setup -0.736 ns, hold -0.017 ns | run 9 |
 | Lone-event latency | at most 14 cycles, equal in all strips | 13 (rows 0 to 14), 14 (row 15), equal in all strips | test=latency, test=workload |
-| Shutter latency | within 4 cycles, all strips in one cycle | 4 | test=workload, test=shutter |
+| Shutter latency | within 4 cycles, all strips in one cycle | 4, four chains of their own | test=shutter, check-targets |
 | Throughput | 1 event per strip per cycle | 1.000 | test=workload |
 | Readout | one beat per cycle with rdo_ready high | 1,024 cycles for 1,024 beats | test=workload, test=readout |
-| Partition utilization | 50% starting | 50% floorplan, 55% placed | run 3 |
-| Channels between partitions | at most 40 um | 39.56 um | run 3, floorplan check |
-| TSV keep-out | 5% of the outline, 40% from the west end | 660 x 550 um at x 2,310, all layers | run 3, floorplan check |
-| Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 3 |
-| Top's own logic | planned 9,000 cells | 11,839 cells synthesized | run 3 |
-| Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | run 3 |
-| clk_det setup, routed top, nominal extraction | >= 0 | -0.034 ns (one reset endpoint) | run 5 |
-| Hold, routed top | >= 0 | -0.390 ns on the row inputs, left to the partition's budget | run 5 |
-| Detailed route | no DRC marker, no antenna violation | top 0 markers, 11 antenna nets (run 5); partition 0 markers, 0 antenna nets (run 4) | runs 4, 5 |
-| csc_strip sign-off, extracted | SIGNOFF PASS | FAIL: setup -0.074 ns (1 endpoint), hold +0.043 ns, 1 slew and 1 capacitance miss, doubled scan_out drivers, gatesim from random starts | run 4, signoff/pending |
-| Scan shift through every chain | all chains | pass, 2 x 617 (partition), 895/896 and 86 (top) | run 6, check-scan |
-| Control outputs after reset, four-state | never unknown | pass | check-fourstate, commit c35918a |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | not measured | |
-| Flat timing with extracted parasitics | met at both levels | not run | |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | signoff coverage, commit 58f88c4 |
-| Mutants | 26 of 30, 14 of 20 in control | csc_top 28 and 19, csc_strip 28 and 19 | commit 45229da |
+| Partition utilization | 50% starting | 49.3% floorplan, 59% routed | check-targets, run 9 |
+| Channels between partitions | at most 40 um | 39.56 um | check-targets |
+| TSV keep-out | 5% of the outline, 40% from the west end | 660 x 550 um at x 2,310, all routing layers | check-targets |
+| Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 9 |
+| Top's own logic | planned 9,000 cells | 11,855 cells synthesized | run 8 |
+| Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | doc/plan.rst, section 6.2 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | 0.534% VPWR, 0.443% VGND for both levels (top 0.526%, partition 0.008%) | run 9 |
+| Coverage | 90% of lines and branches | 98.9% lines, 97.8% branches (partition); the top's in CI | run 9 |
+| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | CI at commit 69277c1, run 7 |
 
 ## Status
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design
-review table (doc/design_review.rst), the reference model, the full-size RTL
-of both levels, the testbench with ten runs that all pass, coverage and
-mutants, constraints by mode, ORFS synthesis, and the floorplan, power grid
-and placement of both levels on the designed floorplan.
+review table (doc/design_review.rst), the reference model, the full-size
+RTL of both levels, frozen at commit 38a6b42, the testbench with ten runs
+that pass on the RTL and on both levels' netlists from random starts,
+coverage and mutants in CI, constraints by mode, and both levels built from
+RTL to GDS by make signoff from a clean checkout (run 9). The partition's
+sign-off is OPEN on one net (signoff/pending). The hand-off views are
+written by make handoff.
 
-Also done: the scan shift simulation through every chain (check-scan), the
-four-state reset simulation (check-fourstate), the flat timing script
-(check-flat, run only in its dry mode on placed databases), the targets
-check (check-targets), the clock trees and routing stages of both levels,
-and the top's GDS.
-
-Open: the partition's misses in signoff/pending (the stitch fix and the new
-route margins are not routed yet, and gatesim fails from random starts on
-the synthesized netlist too); its routed abstract; the top's rerun on that
-abstract, its 11 antenna nets, its hold on the row inputs and
-its reset bounds; the top's whole sign-off run;
-flat timing on extracted parasitics; IR drop; the hand-off views; separate
-shutter station chains (synthesis merges them); make signoff from a clean
-checkout; and the RTL freeze. The placed figures come from commit ad47fab
-(run 3) and 5c26303 (run 6), the routed ones from runs 4 and 5 on commit
-7c1674c (run 4's sign-off at commit 07e5fe9), and the bench figures from commit 45229da.
+Open: the top's misses in signoff/pending (the reset into u_strip0, hold on
+the routed tree, clock slew at the typical corner on the lockup latches and
+a few leaves, the slew of antenna diodes and of the tied exchange inputs of
+u_strip0, the row nets' port buffers, one antenna net, and the DRC and LVS
+items of run 9's GDS); flat timing at zero slack; the bus plan's slacks on
+the final layout. Run 10 tried fixes for the reset and the clocks and was
+stopped at global route (runs/run10_top_trials.rst). The figures come from
+runs 8 and 9 at commits 69277c1 and 0bb6224, and the bench figures from the
+RTL at commit 38a6b42.
 
 ## Tools
 
@@ -106,7 +97,8 @@ placement, the floorplan and scan check of both levels, and `signoff run
 | `make strip-route`, `make strip-final` | csc_strip clock tree, routing, fill, final database and GDS |
 | `make top-final` | csc_top clock tree, routing, fill, final database and GDS |
 | `make check-own` | scan shift, four-state reset, flat timing and targets checks |
-| `make signoff` | every level to GDS, signoff on both levels and the own checks (hours) |
+| `make signoff` | every level to GDS, signoff on both levels, the hand-off views and the own checks (hours) |
+| `make handoff` | GDS, LEF, Liberty, the netlist of both levels, SPEF for every corner and the SDC, under build/handoff |
 | `make pictures` | the layout pictures under runs/ |
 | `tb/run.sh` | every bench run on the RTL with Verilator |
 
