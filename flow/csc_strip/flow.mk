@@ -41,13 +41,15 @@ strip-early: $(STRIP_DIR)/placed.odb
 # Synthesis
 # ----------------------------------------------------------------------------
 # ORFS tracks its own inputs by date, so its work folder is cleared and the
-# run made whole whenever the stamp changes.
+# run made whole whenever the stamp changes. Its make runs one job at a
+# time: under make -j, two of its Yosys steps once wrote and read mem.json
+# in the same folder at once, and synthesis stopped on a broken file.
 $(STRIP_DIR)/synth.inputs: FORCE
 	@$(STAMP) $@ flow/csc_strip/config.mk $(STRIP_RTL)
 
 $(STRIP_DIR)/synth.v: $(STRIP_DIR)/synth.inputs
 	rm -rf $(STRIP_ORFS)
-	taskset -c $(STRIP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+	taskset -c $(STRIP_CPUS) $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath flow/csc_strip/config.mk) \
 	    WORK_HOME=$(abspath $(STRIP_ORFS)) \
 	    STRIP_RTL="$(abspath $(STRIP_RTL))" \

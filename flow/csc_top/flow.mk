@@ -57,13 +57,15 @@ $(TOP_SRAM_LIB): $(TOP_SRAM_KIT)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib
 # Synthesis
 # ----------------------------------------------------------------------------
 # ORFS tracks its own inputs by date, so its work folder is cleared and the
-# run made whole whenever the stamp changes.
+# run made whole whenever the stamp changes. Its make runs one job at a
+# time: under make -j, two of its Yosys steps once wrote and read mem.json
+# in the same folder at once, and synthesis stopped on a broken file.
 $(TOP_DIR)/synth.inputs: $(TOP_SRAM_LIB) $(TOP_STRIP_LIB_SLOW) FORCE
 	@$(STAMP) $@ flow/csc_top/config.mk $(TOP_RTL) $(TOP_SDC) $(TOP_SRAM_LIB) $(TOP_STRIP_LIB_SLOW)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	rm -rf $(TOP_ORFS)
-	taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+	taskset -c $(TOP_CPUS) $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath flow/csc_top/config.mk) \
 	    WORK_HOME=$(abspath $(TOP_ORFS)) \
 	    TOP_RTL="$(abspath $(TOP_RTL))" \
