@@ -41,3 +41,14 @@ The whole CI (.ci/run from a fresh clone, HOME empty) passed at commit
 7c1674c in 9 minutes 36 seconds, and at commit 5c26303, with the
 partition's abstract taken from its placed database, in 11 minutes 28
 seconds.
+
+In this session .ci/run passed from fresh clones with an empty HOME at
+commit 3f221dc (15 minutes, beside other runs) and at commit b2340b4 (11
+minutes 14 seconds). At commit e43dc30 it failed in the top's synthesis,
+because ORFS's make ran its synthesis script twice at once for one design
+under make -j 6 and one run read the other's half-written mem.json::
+
+    json.decoder.JSONDecodeError: Expecting property name enclosed in double quotes: line 33742 column 27 (char 1062104)
+
+Both synthesis calls now give ORFS -j1 (commit 46cd04e), and .ci/run then
+passed from a fresh clone with an empty HOME in 10 minutes 15 seconds.
