@@ -42,7 +42,7 @@ The whole CI (.ci/run from a fresh clone, HOME empty) passed at commit
 partition's abstract taken from its placed database, in 11 minutes 28
 seconds.
 
-In this session .ci/run passed from fresh clones with an empty HOME at
+Later, .ci/run passed from fresh clones with an empty HOME at
 commit 3f221dc (15 minutes, beside other runs) and at commit b2340b4 (11
 minutes 14 seconds). At commit e43dc30 it failed in the top's synthesis,
 because ORFS's make ran its synthesis script twice at once for one design
