@@ -169,8 +169,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
 # written beside final.def. The cells come from the kit's GDS, as in the
 # partition's stream: with the platform's copy, whose cells differ, the two
 # versions merged in the top's stream, broke poly.2 in a2111oi_0 and made
-# the partition's cell differ from its own GDS (run 8). The partition's GDS joins once its flow has
-# written one; until then its cell stays an empty abstract in the stream.
+# the partition's cell differ from its own GDS (run 8). The partition's GDS
+# joins once its flow has written one; until then its cell stays an empty
+# abstract in the stream.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TOP_GDS_IN   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(TOP_SRAM_KIT)/gds/$(TOP_SRAM).gds \
                 $(wildcard $(STRIP_DIR)/final.gds)

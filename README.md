@@ -41,11 +41,11 @@ every path through it is an estimate. Runs are listed in
 | Channels between partitions | at most 40 um | 39.56 um | check-targets |
 | TSV keep-out | 5% of the outline, 40% from the west end | 660 x 550 um at x 2,310, all routing layers | check-targets |
 | Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 9 |
-| Top's own logic | planned 9,000 cells | 11,855 cells synthesized | run 8 |
+| Top's own logic | planned 9,000 cells | 11,855 cells synthesized | run 9 |
 | Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | doc/plan.rst, section 6.2 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | 0.534% VPWR, 0.443% VGND for both levels (top 0.526%, partition 0.008%) | run 9 |
-| Coverage | 90% of lines and branches | 98.9% lines, 97.8% branches (partition); the top's in CI | run 9 |
-| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | CI at commit 69277c1, run 7 |
+| Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | run 9 |
+| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | run 9 |
 
 ## Status
 
