@@ -28,3 +28,11 @@ name           = "clk_det"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.33]
+
+# ----------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------
+# 1,100.28 x 168.64 um, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 185552

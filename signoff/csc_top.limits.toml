@@ -92,3 +92,11 @@ max    = 14
 [[goal]]
 figure = "bench_max_shutter_latency"
 max    = 4
+
+# ----------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------
+# 6,600 x 1,100 um, set by the west SRAM row and the keep-out position
+[[goal]]
+figure = "die_area_um2"
+max    = 7260000
