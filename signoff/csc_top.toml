@@ -88,10 +88,10 @@ load_ff   = 10
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_strip*/scan_in*" = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
-reason = "the top's own flops are swapped for scan flops and stitched after global placement"
+reason = "the top's own flops are swapped for scan flops and stitched after global placement; the stitch drives each partition's scan inputs from the top's chains in place of the scan_in ports, and the partition reads them only while scan_en is high, so they are held low in the functional comparison"
 
 [[allow]]
 what   = "latch"
