@@ -322,9 +322,13 @@ The trim word of strip N, pixel p is at ``0x1000 + N x 0x400 + p x 4``.
 8.1 Detector reset
 ------------------
 
-rst_det_n is asserted asynchronously and released through a two-stage
-synchronizer. The detector domain leaves reset on the second rising edge of
-clk_det after rst_det_n rises. A detector reset alone does the following:
+rst_det_n is asserted asynchronously. Its release passes a two-stage
+synchronizer and then one more register stage, of which there is one beside
+each strip partition and one for the rest of the detector domain. The whole
+domain, the four partitions included, leaves reset on one edge. This is the
+third rising edge of clk_det after rst_det_n rises, or the fourth when the
+rise comes too close to the first edge for the synchronizer to take it. A
+detector reset alone does the following:
 
 - the row index, the windows, the event queues and the rebin pipelines are
   cleared, and events in flight are lost;
@@ -342,8 +346,12 @@ clk_det after rst_det_n rises. A detector reset alone does the following:
 Row strobes and the shutter are ignored while the domain is in reset. The
 matrix's row sequencer is reset by the same rst_det_n. Its first strobe after
 the reset must come no earlier than 8 cycles after rst_det_n rises, so that
-the block is out of reset whatever the synchronizers' timing, and it carries
+the block is out of reset whatever the synchronizer's timing, and it carries
 row 0.
+
+With test_mode high the pin bypasses the synchronizer and the release stages,
+so the detector domain leaves reset when rst_det_n rises. The first rising
+edge of clk_det after the rise can then already take a slice, as row 0.
 
 8.2 AHB reset
 -------------

@@ -43,7 +43,9 @@ module csc_top (
 );
 
     // resets
+    logic                   detector_sync_reset_n;
     logic                   detector_reset_n;
+    logic [3:0]             strip_reset_n;
     logic                   detector_bridge_reset_n;
     logic                   ahb_reset_n;
     logic                   ahb_bridge_reset_n;
@@ -147,6 +149,7 @@ module csc_top (
         .clk_ahb                 (clk_ahb),
         .rst_ahb_n               (rst_ahb_n),
         .test_mode               (test_mode),
+        .detector_sync_reset_n   (detector_sync_reset_n),
         .detector_reset_n        (detector_reset_n),
         .detector_bridge_reset_n (detector_bridge_reset_n),
         .ahb_reset_n             (ahb_reset_n),
@@ -287,6 +290,43 @@ module csc_top (
     );
 
     // ========================================================================
+    // Partition reset stations
+    // ========================================================================
+
+    // The partition's input clock gate samples rst_det_n on a clock that
+    // leads the top's registers by the partition's insertion delay, so the
+    // last release stage is placed beside each partition's reset pin. The
+    // four stations are separate instances, because synthesis merges equal
+    // registers within one module.
+    csc_top_reset_station u_reset_station0 (
+        .clk_det     (clk_det),
+        .reset_in_n  (detector_sync_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (strip_reset_n[0])
+    );
+
+    csc_top_reset_station u_reset_station1 (
+        .clk_det     (clk_det),
+        .reset_in_n  (detector_sync_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (strip_reset_n[1])
+    );
+
+    csc_top_reset_station u_reset_station2 (
+        .clk_det     (clk_det),
+        .reset_in_n  (detector_sync_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (strip_reset_n[2])
+    );
+
+    csc_top_reset_station u_reset_station3 (
+        .clk_det     (clk_det),
+        .reset_in_n  (detector_sync_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (strip_reset_n[3])
+    );
+
+    // ========================================================================
     // Strip partitions
     // ========================================================================
 
@@ -294,7 +334,7 @@ module csc_top (
     // so the matrix ends never report a mismatch.
     csc_strip u_strip0 (
         .clk_det         (clk_det),
-        .rst_det_n       (detector_reset_n),
+        .rst_det_n       (strip_reset_n[0]),
         .row_pixels      (row_pixels[127:0]),
         .row_strobe      (row_strobe[0]),
         .shutter         (strip_shutter[0]),
@@ -320,7 +360,7 @@ module csc_top (
 
     csc_strip u_strip1 (
         .clk_det         (clk_det),
-        .rst_det_n       (detector_reset_n),
+        .rst_det_n       (strip_reset_n[1]),
         .row_pixels      (row_pixels[255:128]),
         .row_strobe      (row_strobe[1]),
         .shutter         (strip_shutter[1]),
@@ -346,7 +386,7 @@ module csc_top (
 
     csc_strip u_strip2 (
         .clk_det         (clk_det),
-        .rst_det_n       (detector_reset_n),
+        .rst_det_n       (strip_reset_n[2]),
         .row_pixels      (row_pixels[383:256]),
         .row_strobe      (row_strobe[2]),
         .shutter         (strip_shutter[2]),
@@ -372,7 +412,7 @@ module csc_top (
 
     csc_strip u_strip3 (
         .clk_det         (clk_det),
-        .rst_det_n       (detector_reset_n),
+        .rst_det_n       (strip_reset_n[3]),
         .row_pixels      (row_pixels[511:384]),
         .row_strobe      (row_strobe[3]),
         .shutter         (strip_shutter[3]),

@@ -9,6 +9,7 @@ module csc_top_resets (
     input  logic clk_ahb,
     input  logic rst_ahb_n,
     input  logic test_mode,
+    output logic detector_sync_reset_n,
     output logic detector_reset_n,
     output logic detector_bridge_reset_n,
     output logic ahb_reset_n,
@@ -26,7 +27,17 @@ module csc_top_resets (
         .clk           (clk_det),
         .async_reset_n (rst_det_n),
         .test_mode     (test_mode),
-        .sync_reset_n  (detector_reset_n)
+        .sync_reset_n  (detector_sync_reset_n)
+    );
+
+    // Every partition takes its reset through one station placed beside it.
+    // The top's own detector logic gets the same stage here, so the whole
+    // domain leaves reset on one edge.
+    csc_top_reset_station u_detector_station (
+        .clk_det     (clk_det),
+        .reset_in_n  (detector_sync_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (detector_reset_n)
     );
 
     csc_reset_sync u_ahb_reset_det (
