@@ -11,6 +11,7 @@
     "rtl/csc_strip_queue.sv",
     "rtl/csc_strip.sv",
     "rtl/csc_top_station.sv",
+    "rtl/csc_top_reset_station.sv",
     "rtl/csc_top_resets.sv",
     "rtl/csc_top_ahb.sv",
     "rtl/csc_top_registers.sv",
