@@ -3,7 +3,7 @@
 # Partition fill, final database, DEF and GDS
 # ============================================================================
 
-read_db build/csc_strip/routed.odb
+read_db build/csc_strip/eco.odb
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set final    build/csc_strip/final

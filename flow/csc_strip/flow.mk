@@ -103,9 +103,25 @@ $(STRIP_DIR)/routed.odb: $(STRIP_DIR)/route.inputs | $(STRIP_LOGS)
 	$(STRIP_OPENROAD) -log $(STRIP_LOGS)/route.log flow/csc_strip/route.tcl
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Slew, capacitance, setup and hold are repaired on the extracted wires, and
+# only the changed nets are routed again. The layer adjustments are the
+# route stage's.
+$(STRIP_DIR)/eco.inputs: $(STRIP_DIR)/routed.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl $(STRIP_CORNERS) $(STRIP_SDC)
+
+$(STRIP_DIR)/eco.odb: $(STRIP_DIR)/eco.inputs | $(STRIP_LOGS)
+	ECO_ODB_IN=$(STRIP_DIR)/routed.odb ECO_ODB_OUT=$@ ECO_REPORTS=$(STRIP_DIR)/reports/eco \
+	ECO_SDC=constraints/csc_strip/func.sdc ECO_CORNERS=$(STRIP_CORNERS) ECO_RELEASE_CASE=scan_en \
+	ECO_LAYER_ADJUSTMENT="met1 0.25 met2 0.35 met3 0.15 met4 0.10" \
+	ECO_DRC_BEFORE=$(STRIP_DIR)/reports/route_drc.rpt \
+	    $(STRIP_OPENROAD) -log $(STRIP_LOGS)/eco.log flow/common/eco.tcl
+
+# ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
-$(STRIP_DIR)/finish.inputs: $(STRIP_DIR)/routed.odb FORCE
+$(STRIP_DIR)/finish.inputs: $(STRIP_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $< flow/csc_strip/finish.tcl
 
 $(STRIP_DIR)/final.odb $(STRIP_DIR)/final.def $(STRIP_DIR)/final.gds &: $(STRIP_DIR)/finish.inputs | $(STRIP_LOGS)
@@ -141,5 +157,5 @@ $(STRIP_DIR)/abstract.inputs: $(STRIP_ABSTRACT_ODB) FORCE
 $(STRIP_DIR)/csc_strip.lef: $(STRIP_DIR)/abstract.inputs | $(STRIP_LOGS)
 	STRIP_ABSTRACT_ODB=$(STRIP_ABSTRACT_ODB) $(STRIP_OPENROAD) -log $(STRIP_LOGS)/abstract.log flow/csc_strip/abstract.tcl
 
-$(STRIP_DIR)/csc_strip_%.lib: $(STRIP_DIR)/abstract.inputs | $(STRIP_LOGS)
+$(STRIP_DIR)/csc_strip_%.lib $(STRIP_DIR)/csc_strip_%.latency: $(STRIP_DIR)/abstract.inputs | $(STRIP_LOGS)
 	STRIP_ABSTRACT_ODB=$(STRIP_ABSTRACT_ODB) STRIP_CORNERS=$* $(STRIP_OPENROAD) -log $(STRIP_LOGS)/abstract_$*.log flow/csc_strip/timing_model.tcl

@@ -44,3 +44,40 @@ if {$routed} {
 
 write_timing_model -library_name csc_strip_$corner -cell_name csc_strip \
     build/csc_strip/csc_strip_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Port register latency
+# ----------------------------------------------------------------------------
+# The top drives the clock pin early by the mean latency of the registers
+# behind the data ports, so that those registers and the top's own meet at
+# the same time. Clock, reset and scan ports reach every register and are
+# left out. The figure is 0 with ideal clocks.
+set data_inputs  {}
+set data_outputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk_det|rst_det_n|scan_\w+)(\[\d+\])?$} [get_full_name $port]]} { lappend data_inputs $port }
+}
+foreach port [all_outputs] {
+    if {![regexp {^scan_\w+(\[\d+\])?$} [get_full_name $port]]} { lappend data_outputs $port }
+}
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                    [get_fanin -to $data_outputs -startpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock] == 1} { dict set port_clock_pins [get_full_name $clock] 1 }
+}
+if {![dict size $port_clock_pins]} {
+    error "timing model: no register found behind a data port"
+}
+set sum 0.0
+foreach name [dict keys $port_clock_pins] {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+}
+set latency [expr {$sum / [dict size $port_clock_pins]}]
+set latency_file [open build/csc_strip/csc_strip_$corner.latency w]
+puts $latency_file [format "port_register_latency %.4f" $latency]
+puts $latency_file [format "port_registers        %d" [dict size $port_clock_pins]]
+puts $latency_file [format "register_latency      %.4f" [mean_clock_arrival clk_det]]
+close $latency_file
+puts [format "Port registers: %d, mean clock latency %.3f ns at %s" [dict size $port_clock_pins] $latency $corner]

@@ -1,0 +1,308 @@
+# ============================================================================
+# eco.tcl
+# Slew, capacitance and timing ECO on a routed database
+# ============================================================================
+
+set odb_in  $::env(ECO_ODB_IN)
+set odb_out $::env(ECO_ODB_OUT)
+set reports $::env(ECO_REPORTS)
+set slow    ss_100C_1v60
+set fast    ff_n40C_1v95
+if {[info exists ::env(ECO_SLOW)]} { set slow $::env(ECO_SLOW) }
+if {[info exists ::env(ECO_FAST)]} { set fast $::env(ECO_FAST) }
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Extraction and figures
+# ----------------------------------------------------------------------------
+# OpenRCX rewrites the wire of every routed net it extracts into joined
+# paths. The detailed router reads a turn into a point that carries an
+# extension (the truncated end at a pin) as one diagonal segment and stops
+# with DRT-1010 (run 7, on the exchange outputs at the west edge). With
+# those nets' wires destroyed, it read the other rewritten wires as about
+# 110,000 violations. Each corner is therefore extracted in a session of its
+# own and read back as SPEF, so that this session keeps the wires exactly as
+# the router wrote them.
+proc extract_corners {odb stem} {
+    foreach corner [list $::slow $::fast] {
+        set ::env(EXTRACT_ODB)    $odb
+        set ::env(EXTRACT_CORNER) $corner
+        set ::env(EXTRACT_SPEF)   ${stem}_$corner.spef
+        exec openroad -no_init -exit -threads [ord::thread_count] \
+            flow/common/extract.tcl >& ${stem}_$corner.log
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+
+proc count_violators {report} {
+    set channel [open $report]
+    set count [regexp -all -line {\(VIOLATED\)$} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc report_figures {stage} {
+    global slow fast reports
+    set slow_scene [sta::find_scene $slow]
+    set fast_scene [sta::find_scene $fast]
+    dict set figures setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow_scene max]]
+    dict set figures setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow_scene max]]
+    dict set figures hold_wns  [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]]
+    dict set figures hold_tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast_scene min]]
+
+    report_checks -path_delay max -scenes $slow -group_path_count 10 -fields {slew cap fanout} \
+        > $reports/${stage}_setup.rpt
+    report_checks -path_delay min -scenes $fast -group_path_count 10 > $reports/${stage}_hold.rpt
+    report_check_types -scenes $slow -max_slew -violators -digits 3 > $reports/${stage}_slew.rpt
+    report_check_types -scenes $slow -max_capacitance -violators -digits 4 > $reports/${stage}_capacitance.rpt
+    report_check_types -scenes $slow -max_slew -max_capacitance -digits 4 > $reports/${stage}_electrical_worst.rpt
+    set channel [open $reports/${stage}_electrical_worst.rpt]
+    set worst [read $channel]
+    close $channel
+    if {![regexp -line {^max slew$} $worst] || ![regexp -line {^max capacitance$} $worst]} {
+        error "eco: the slew and capacitance report of the $stage figures has no table"
+    }
+    dict set figures slew_misses        [count_violators $reports/${stage}_slew.rpt]
+    dict set figures capacitance_misses [count_violators $reports/${stage}_capacitance.rpt]
+    dict set figures antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
+
+    puts [format "ECO %s: setup WNS %.3f ns TNS %.3f ns at %s, hold WNS %.3f ns TNS %.3f ns at %s,\
+        %d slew and %d capacitance misses at %s, %d antenna nets" $stage \
+        [dict get $figures setup_wns] [dict get $figures setup_tns] $slow \
+        [dict get $figures hold_wns] [dict get $figures hold_tns] $fast \
+        [dict get $figures slew_misses] [dict get $figures capacitance_misses] $slow \
+        [dict get $figures antennas]]
+    return $figures
+}
+
+# ----------------------------------------------------------------------------
+# Routed database, parasitics and constraints
+# ----------------------------------------------------------------------------
+# The SPEF goes in ahead of the SDC, because the port budgets take the mean
+# clock arrival when they are read.
+read_db $odb_in
+source $::env(ECO_CORNERS)
+extract_corners $odb_in $reports/before
+
+set ::clock_tree_built 1
+foreach constraints $::env(ECO_SDC) {
+    if {[file extension $constraints] eq ".tcl"} {
+        source $constraints
+    } else {
+        read_sdc $constraints
+    }
+}
+if {[info exists ::env(ECO_RELEASE_CASE)]} {
+    foreach port $::env(ECO_RELEASE_CASE) {
+        unset_case_analysis [get_ports $port]
+    }
+}
+set_propagated_clock [all_clocks]
+
+set before [report_figures before]
+
+# ----------------------------------------------------------------------------
+# Snapshot of cells and connections
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set masters  [dict create]
+set places   [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set masters  $name [[$inst getMaster] getName]
+    dict set places   $name [$inst getLocation]
+    dict set statuses $name [$inst getPlacementStatus]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The global router follows every edit from here on, so that the end of the
+# incremental route gives guides to the changed nets only.
+set_routing_layers -signal met1-met4 -clock met3-met4
+if {[info exists ::env(ECO_LAYER_ADJUSTMENT)]} {
+    foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+global_route -start_incremental
+
+# A level's own edits, such as the top's partition taps, come first
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
+
+# The margins leave room for the new wires of the repaired nets
+set slew_margin 10
+set cap_margin  10
+if {[info exists ::env(ECO_SLEW_MARGIN)]} { set slew_margin $::env(ECO_SLEW_MARGIN) }
+if {[info exists ::env(ECO_CAP_MARGIN)]}  { set cap_margin  $::env(ECO_CAP_MARGIN) }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Hold repair keeps the setup margin, so neither pass gives slack away
+set setup_margin 0.05
+set hold_margin  0.02
+if {[info exists ::env(ECO_SETUP_MARGIN)]} { set setup_margin $::env(ECO_SETUP_MARGIN) }
+if {[info exists ::env(ECO_HOLD_MARGIN)]}  { set hold_margin  $::env(ECO_HOLD_MARGIN) }
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+# Every other cell is locked, so that only the edited ones move
+set edited {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend edited $name
+    } else {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+dict for {name status} $statuses {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of the changed nets
+# ----------------------------------------------------------------------------
+# A net is routed again when its pins changed, or when one of its cells was
+# resized or moved, since the pin shapes then differ.
+set moved {}
+foreach name $edited {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        lappend rerouted $net
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $edited} {
+            lappend rerouted $net
+            break
+        }
+    }
+}
+foreach net $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts [format "ECO edits: %d cells new or resized, %d of them moved, %d nets to route again" \
+    [llength $edited] [llength $moved] [llength $rerouted]]
+
+set listing [open $reports/eco_edits.txt w]
+foreach name $edited {
+    set old_master new
+    if {[dict exists $masters $name]} { set old_master [dict get $masters $name] }
+    set new_master [[[$block findInst $name] getMaster] getName]
+    puts $listing [format "cell  %-44s %-28s %s" $name $old_master $new_master]
+}
+foreach net $rerouted {
+    puts $listing [format "net   %s" [$net getName]]
+}
+close $listing
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+# Nets that kept their wires count as routed, so the router's first passes
+# leave them alone and only later passes may move them to clear a marker.
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes added here reroute their nets, so each round is routed again
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+    detailed_route {*}$route_args
+    incr round
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+proc count_markers {report} {
+    if {![file exists $report]} {
+        error "eco: DRC report $report is missing"
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+set markers_before "not given"
+if {[info exists ::env(ECO_DRC_BEFORE)]} {
+    set markers_before [count_markers $::env(ECO_DRC_BEFORE)]
+}
+set markers [count_markers $reports/eco_drc.rpt]
+set antennas [check_antennas]
+check_placement -verbose
+
+if {$markers || $antennas || ![design_is_routed]} {
+    write_db [file rootname $odb_out]_failed.odb
+    error "eco: $markers DRC markers, $antennas antenna violations, or nets left unrouted"
+}
+write_db $odb_out
+
+# ----------------------------------------------------------------------------
+# Figures after the ECO
+# ----------------------------------------------------------------------------
+extract_corners $odb_out $reports/after
+set after [report_figures after]
+dict set before drc_markers $markers_before
+dict set after  drc_markers $markers
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary [format "%-36s %14s %14s" Figure Before After]
+foreach {key label} [list \
+    setup_wns          "setup WNS (ns), $slow" \
+    setup_tns          "setup TNS (ns), $slow" \
+    hold_wns           "hold WNS (ns), $fast" \
+    hold_tns           "hold TNS (ns), $fast" \
+    slew_misses        "slew misses, $slow" \
+    capacitance_misses "capacitance misses, $slow" \
+    drc_markers        "DRC markers" \
+    antennas           "antenna nets"] {
+    set values [lmap stage [list $before $after] {
+        set value [dict get $stage $key]
+        if {[string match *_?ns $key]} { format %.3f $value } else { set value }
+    }]
+    puts $summary [format "%-36s %14s %14s" $label {*}$values]
+}
+puts $summary [format "%-36s %14d" "cells new or resized" [llength $edited]]
+puts $summary [format "%-36s %14d" "nets routed again" [llength $rerouted]]
+close $summary
+set summary [open $reports/eco_summary.txt]
+puts [read $summary]
+close $summary
