@@ -28,6 +28,7 @@
       "rtl/csc_reset_sync.sv",
       "rtl/csc_sram_512x32.sv",
       "rtl/csc_top_station.sv",
+      "rtl/csc_top_reset_station.sv",
       "rtl/csc_top_resets.sv",
       "rtl/csc_top_ahb.sv",
       "rtl/csc_top_registers.sv",
@@ -58,7 +59,9 @@
       "+test=resets +seed=7",
       "+test=ahb +seed=8",
       "+test=boundary +seed=9",
-      "+test=binning +seed=10"
+      "+test=binning +seed=10",
+      "+test=resets_alone +seed=11",
+      "+test=resets_minimum +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,7 +70,9 @@
       "+test=resets +seed=7",
       "+test=ahb +seed=8",
       "+test=boundary +seed=9",
-      "+test=binning +seed=10"
+      "+test=binning +seed=10",
+      "+test=resets_alone +seed=11",
+      "+test=resets_minimum +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -120,10 +120,9 @@ module csc_tb;
     // Detector domain bookkeeping
     // ========================================================================
 
-    // Copy of the two-stage reset synchronizer: an edge is functional when
-    // the second stage was already out of reset before it, or in test mode
-    // when the pin was high.
-    logic [1:0]   det_sync;
+    // An edge is functional once DET_RELEASE_EDGE edges have passed since
+    // rst_det_n rose, or in test mode while the pin is high.
+    int           det_release_count;
     bit           outputs_judged;
 
     bit           previous_valid;
@@ -256,8 +255,13 @@ module csc_tb;
         bit functional;
 
         det_edge = det_edge + 1;
-        functional = rst_det_n && (test_mode || det_sync[1]);
-        det_sync   = rst_det_n ? {det_sync[0], 1'b1} : 2'b00;
+        functional = rst_det_n && (test_mode || det_release_count >= DET_RELEASE_EDGE);
+        if (!rst_det_n) det_release_count = 0;
+        else if (det_release_count < DET_RELEASE_EDGE) det_release_count++;
+
+        if (!functional && !test_mode && outputs_judged && rdo_valid !== 1'b0) begin
+            fail("rdo_valid high before the detector domain left reset");
+        end
 
         if (previous_valid) begin
             process_edge(previous_edge, previous_functional, previous_pin, previous_strobe, previous_pixels);
@@ -277,9 +281,13 @@ module csc_tb;
     bit           matrix_on;
     int           matrix_row;
 
+    // random strobes and pixels while rst_det_n is low, which the block
+    // must ignore
+    bit           reset_strobes;
+
     task automatic assert_det_reset();
         rst_det_n = 1'b0;
-        det_sync  = 2'b00;
+        det_release_count = 0;
         det_reset_count++;
         reset_edge = det_edge;
         previous_valid = 0;
@@ -291,8 +299,11 @@ module csc_tb;
         write_log.delete();
     endtask
 
+    realtime      det_rise_time;
+
     task automatic release_det_reset();
         rst_det_n = 1'b1;
+        det_rise_time = $realtime;
     endtask
 
     // ========================================================================
@@ -339,6 +350,9 @@ module csc_tb;
             late_pending = late;
             matrix_row   = (matrix_row + 1) % ROWS;
             next_capture = det_edge + 1 + row_spacing;
+        end else if (reset_strobes && !rst_det_n) begin
+            row_strobe = 4'(random32());
+            row_pixels = {16{random32()}};
         end else begin
             row_strobe = 4'b0000;
             row_pixels = {16{random32()}};
@@ -462,8 +476,16 @@ module csc_tb;
     realtime      ahb_done_time;
     longint       ahb_done_edge;
 
+    // clk_ahb edges since rst_ahb_n rose, up to the release edge
+    int           ahb_release_count;
+
+    always @(posedge clk_ahb) begin
+        if (!rst_ahb_n) ahb_release_count = 0;
+        else if (ahb_release_count < AHB_RELEASE_EDGE) ahb_release_count++;
+    end
+
     always @(negedge clk_ahb) begin
-        if (!rst_ahb_n && ahb_judged) begin
+        if ((!rst_ahb_n || ahb_release_count < AHB_RELEASE_EDGE) && ahb_judged) begin
             if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB outputs not idle while the AHB domain is in reset");
         end
     end
@@ -480,6 +502,9 @@ module csc_tb;
     logic [31:0]  result_data;
     bit           result_error;
     bit           result_aborted;
+
+    // 0 idle, 1 address phase driven, 2 data phase
+    int           master_phase;
 
     task automatic ahb_transfer(input logic [12:0] address, input bit write, input logic [2:0] size,
                                 input logic [31:0] data, output logic [31:0] read_data,
@@ -520,6 +545,7 @@ module csc_tb;
                 htrans = request_trans;
                 hwrite = request_write;
                 hsize  = request_size;
+                master_phase = 1;
                 while (hreadyout !== 1'b1) begin
                     @(negedge clk_ahb);
                     if (!rst_ahb_n) begin
@@ -532,6 +558,7 @@ module csc_tb;
 
                 // data phase
                 @(negedge clk_ahb);
+                master_phase = 2;
                 hsel   = 1'b0;
                 htrans = TRANS_IDLE;
                 haddr  = 13'(random32());
@@ -557,6 +584,7 @@ module csc_tb;
                 if (result_error && !first_error) fail($sformatf("ERROR response to %h without its first cycle", request_address));
                 @(posedge clk_ahb);
             end
+            master_phase = 0;
             done_count++;
         end
     end
@@ -820,7 +848,7 @@ module csc_tb;
         rst_ahb_n = 1'b1;
         #(det_period_ns * 0.37);
         release_det_reset();
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 2);
         wait_sweep_done();
         wait_ahb(2);
@@ -840,7 +868,11 @@ module csc_tb;
         longint limit_ns;
 
         det_edge       = 0;
-        det_sync       = 2'b00;
+        det_release_count = 0;
+        det_rise_time  = 0;
+        ahb_release_count = 0;
+        reset_strobes  = 0;
+        master_phase   = 0;
         reset_edge     = -1;
         outputs_judged = 0;
         ahb_judged     = 0;
@@ -935,7 +967,7 @@ module csc_tb;
     initial begin
         wait (start_test);
         case (test_name)
-            "workload", "latency", "shutter", "frames", "pending", "readout", "resets", "ahb", "boundary", "binning": ;
+            "workload", "latency", "shutter", "frames", "pending", "readout", "resets", "ahb", "boundary", "binning", "resets_alone", "resets_minimum": ;
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 end_test();
@@ -1019,6 +1051,22 @@ module csc_tb;
         wait (start_test);
         if (test_name == "binning") begin
             test_binning();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (start_test);
+        if (test_name == "resets_alone") begin
+            test_resets_alone();
+            end_test();
+        end
+    end
+
+    initial begin
+        wait (start_test);
+        if (test_name == "resets_minimum") begin
+            test_resets_minimum();
             end_test();
         end
     end

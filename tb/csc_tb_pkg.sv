@@ -6,6 +6,24 @@
 package csc_tb_pkg;
 
     // ------------------------------------------------------------------------
+    // Reset timing
+    // ------------------------------------------------------------------------
+
+    // Each domain leaves reset on this rising edge of its clock after its pin
+    // rises, and the next edge is the first to sample the inputs. Every
+    // release-edge expectation of the bench derives from these two values.
+    // The detector domain leaves one edge later when the rise is too close to
+    // the first edge, so tests that time the release keep the rise clear of
+    // the edges.
+    localparam int DET_RELEASE_EDGE     = 3;
+    localparam int AHB_RELEASE_EDGE     = 2;
+
+    // Shortest reset pulse in clk_ahb cycles, and the earliest first strobe
+    // after rst_det_n rises in clk_det cycles
+    localparam int RESET_MIN_AHB_CYCLES = 4;
+    localparam int FIRST_STROBE_CYCLES  = 8;
+
+    // ------------------------------------------------------------------------
     // SRAM instances
     // ------------------------------------------------------------------------
 

@@ -117,6 +117,10 @@
         end
     endtask
 
+    // A pin change first sampled on edge 1 reaches every strip's row capture
+    // on edge 4.
+    localparam int SHUTTER_EDGES = 4;
+
     // Shutter edges moved over a full row slot against rows with lone
     // winners. A rise is first sampled d edges before the capture of row 4,
     // a fall d edges before the capture of row 11; rows 3, 5, 10 and 12 hold
@@ -172,6 +176,9 @@
             latency = 99;
         end else begin
             latency = (rise_latency > fall_latency) ? rise_latency : fall_latency;
+            if (rise_latency != SHUTTER_EDGES || fall_latency != SHUTTER_EDGES) begin
+                fail($sformatf("shutter rise seen from edge %0d and fall from edge %0d, expected edge %0d for both", rise_latency, fall_latency, SHUTTER_EDGES));
+            end
         end
         note($sformatf("shutter rise seen from edge %0d, fall from edge %0d", rise_latency, fall_latency));
     endtask
@@ -184,7 +191,7 @@
         int rows [$];
         int columns [$];
 
-        start_up(ahb_period_ns * 4.0 + 1.0);
+        start_up(reset_min_ns() + 1.0);
         check_errors("after start-up");
         random_config();
         write_all_trims(TRIMS_RANDOM);
@@ -282,7 +289,7 @@
     task automatic test_shutter();
         int latency;
 
-        start_up(ahb_period_ns * 4.0 + 3.0);
+        start_up(reset_min_ns() + 3.0);
         write_config(10, 0, 300, 600, 900);
         write_all_trims(TRIMS_UNITY);
         measure_shutter(latency);
@@ -306,7 +313,7 @@
     task automatic test_frames();
         int pulses [3] = '{1, 3, 8};
 
-        start_up(ahb_period_ns * 4.0 + 2.0);
+        start_up(reset_min_ns() + 2.0);
         random_config();
         write_all_trims(TRIMS_RANDOM);
         scan_source = SCANS_CLUSTERS;
@@ -414,7 +421,7 @@
 
         note("a fall during the clear sweep after a detector reset");
         assert_det_reset();
-        #(ahb_period_ns * 4.0 + 1.0);
+        #(reset_min_ns() + 1.0);
         release_det_reset();
         wait_det(10);
         matrix_start(det_edge + 2);
@@ -450,7 +457,7 @@
         longint row0;
         ready_mode_t modes [4] = '{READY_TOGGLE, READY_STALLS, READY_HIGH, READY_STALLS};
 
-        start_up(ahb_period_ns * 4.0 + 5.0);
+        start_up(reset_min_ns() + 5.0);
         random_config();
         write_all_trims(TRIMS_RANDOM);
         scan_source = SCANS_CLUSTERS;
@@ -520,7 +527,7 @@
                 #(ahb_period_ns * fraction);
                 if (det_reset) assert_det_reset();
                 if (ahb_reset) rst_ahb_n = 1'b0;
-                #(ahb_period_ns * 4.0 + 0.5);
+                #(reset_min_ns() + 0.5);
                 if (ahb_reset) rst_ahb_n = 1'b1;
                 #(det_period_ns * fraction);
                 if (det_reset) release_det_reset();
@@ -530,7 +537,7 @@
         htrans = TRANS_IDLE;
 
         // first cycle after the AHB domain leaves reset
-        repeat (2) @(posedge clk_ahb);
+        repeat (AHB_RELEASE_EDGE) @(posedge clk_ahb);
         reg_check(ADDR_ID, ID_VALUE, "ID in the first cycle after reset");
 
         // detector registers answer once the release has crossed
@@ -563,7 +570,7 @@
         real phases [4] = '{0.08, 0.46, 0.54, 0.93};
 
         note("both resets at their minimum length from the power-up state");
-        start_up(ahb_period_ns * 4.0 + 0.2, 0);
+        start_up(reset_min_ns() + 0.2, 0);
         reg_check(ADDR_FRAME, 32'h0, "FRAME after the clear sweep");
         random_config();
         write_all_trims(TRIMS_RANDOM);
@@ -586,7 +593,7 @@
         note("first AHB cycle after the release: OKAY or ERROR, never a hang");
         ahb_transfer(ADDR_FRAME, 0, 3'd2, 32'd0, data, error, aborted);
         if (!error && data != FRAME_RESET) fail($sformatf("FRAME %h right after a detector reset", data));
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 1);
         wait_ahb(12);
         reg_check(ADDR_STATUS, 32'h0, "STATUS after a detector reset");
@@ -610,10 +617,10 @@
         while (beat_index < 300) @(negedge clk_det);
         #(det_period_ns * 0.3);
         assert_det_reset();
-        #(ahb_period_ns * 4.0 + 0.3);
+        #(reset_min_ns() + 0.3);
         release_det_reset();
         if (frames_aborted == 0) fail("readout cut by the reset was not seen in progress");
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 1);
         wait_sweep_done();
         random_config();
@@ -624,17 +631,17 @@
         shutter_at(det_edge + 6, 1'b1);
         wait_det(random_range(10, 100));
         rst_ahb_n = 1'b0;
-        #(ahb_period_ns * 4.0 + 0.1);
+        #(reset_min_ns() + 0.1);
         rst_ahb_n = 1'b1;
-        repeat (2) @(posedge clk_ahb);
+        repeat (AHB_RELEASE_EDGE) @(posedge clk_ahb);
         reg_check(ADDR_ID, ID_VALUE, "ID in the first cycle after an AHB reset");
         wait_det(ROWS * row_spacing);
         shutter = 1'b0;
         while (beat_index < 200) @(negedge clk_det);
         rst_ahb_n = 1'b0;
-        #(ahb_period_ns * 4.0 + 0.1);
+        #(reset_min_ns() + 0.1);
         rst_ahb_n = 1'b1;
-        repeat (2) @(posedge clk_ahb);
+        repeat (AHB_RELEASE_EDGE) @(posedge clk_ahb);
         reg_check(ADDR_NOISE_FLOOR, 32'(model.noise_floor), "NOISE_FLOOR in the first cycle after an AHB reset");
         wait_frames_done();
 
@@ -645,12 +652,12 @@
         assert_det_reset();
         rst_ahb_n = 1'b0;
         shutter = 1'b0;
-        #(ahb_period_ns * 4.0 + 0.05);
+        #(reset_min_ns() + 0.05);
         rst_ahb_n = 1'b1;
         release_det_reset();
-        repeat (2) @(posedge clk_ahb);
+        repeat (AHB_RELEASE_EDGE) @(posedge clk_ahb);
         reg_check(ADDR_ID, ID_VALUE, "ID in the first cycle after both resets");
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 1);
         wait_sweep_done();
 
@@ -672,11 +679,11 @@
         scan_source = SCANS_ZERO;
         foreach (phases[i]) begin
             assert_det_reset();
-            #(ahb_period_ns * 4.0 + 0.1);
+            #(reset_min_ns() + 0.1);
             @(posedge clk_det);
             #(det_period_ns * phases[i]);
             release_det_reset();
-            #(det_period_ns * 8.0);
+            #(det_period_ns * FIRST_STROBE_CYCLES);
             @(negedge clk_det);
             matrix_start(det_edge + 1);
             wait_sweep_done();
@@ -721,16 +728,16 @@
         rst_det_n = 1'b0;
         rst_ahb_n = 1'b0;
         reset_edge = det_edge + 1;
-        #(ahb_period_ns * 4.0 + 0.7);
+        #(reset_min_ns() + 0.7);
         rst_det_n = 1'b1;
         rst_ahb_n = 1'b1;
         #(ahb_period_ns * 3.0);
         rst_det_n = 1'b0;
         rst_ahb_n = 1'b0;
         assert_det_reset();
-        #(ahb_period_ns * 4.0 + 0.7);
+        #(reset_min_ns() + 0.7);
         rst_ahb_n = 1'b1;
-        repeat (2) @(posedge clk_ahb);
+        repeat (AHB_RELEASE_EDGE) @(posedge clk_ahb);
         reg_check(ADDR_ID, ID_VALUE, "ID in the first cycle after reset");
         reg_check(ADDR_STATUS, 32'h1, "STATUS with the detector domain in reset");
         expect_error(ADDR_FRAME, 0, 3'd2, "FRAME in reset");
@@ -840,11 +847,11 @@
             begin
                 wait_det(10);
                 assert_det_reset();
-                #(ahb_period_ns * 4.0 + 0.3);
+                #(reset_min_ns() + 0.3);
                 release_det_reset();
             end
         join
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 2);
         wait_sweep_done();
         reg_check(ADDR_NOISE_FLOOR, 32'h0, "NOISE_FLOOR after the reset");
@@ -930,7 +937,7 @@
         longint row0;
         logic [3:0] late_masks [3] = '{4'b0001, 4'b1100, 4'b1000};
 
-        start_up(ahb_period_ns * 4.0 + 4.0);
+        start_up(reset_min_ns() + 4.0);
         write_config(6, 0, 250, 500, 750);
         write_all_trims(TRIMS_UNITY);
         scan_source = SCANS_ZERO;
@@ -1030,7 +1037,7 @@
         csc_scan scan;
         longint row0;
 
-        start_up(ahb_period_ns * 4.0 + 2.5);
+        start_up(reset_min_ns() + 2.5);
         scan_source = SCANS_ZERO;
 
         note("energies 435, 420 and 480 against T0 = 471, T1 = 428");
@@ -1132,7 +1139,7 @@
             @(posedge clk_det);
             #(det_period_ns * 0.3);
             assert_det_reset();
-            #(ahb_period_ns * 4.0 + 0.1);
+            #(reset_min_ns() + 0.1);
             @(posedge clk_det);
             #(det_period_ns * (pulse == 0 ? 0.15 : 0.35));
             release_det_reset();
@@ -1155,9 +1162,9 @@
         // back to the functional mode through an ordinary reset
         test_mode = 1'b0;
         assert_det_reset();
-        #(ahb_period_ns * 4.0 + 0.1);
+        #(reset_min_ns() + 0.1);
         release_det_reset();
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 1);
         wait_sweep_done();
     endtask
@@ -1435,9 +1442,9 @@
         while (beat_index < 501) @(negedge clk_det);
         #(det_period_ns * 0.4);
         assert_det_reset();
-        #(ahb_period_ns * 4.0 + 0.3);
+        #(reset_min_ns() + 0.3);
         release_det_reset();
-        wait_det(8);
+        wait_det(FIRST_STROBE_CYCLES);
         matrix_start(det_edge + 1);
         wait_det(100);
         pulse_high(6, 6);
@@ -1446,4 +1453,576 @@
         random_config();
         write_all_trims(TRIMS_RANDOM);
         random_frame(1, READY_STALLS);
+    endtask
+
+    // ========================================================================
+    // Reset helpers
+    // ========================================================================
+
+    function automatic real reset_min_ns();
+        return real'(RESET_MIN_AHB_CYCLES) * ahb_period_ns;
+    endfunction
+
+    function automatic real random_fraction();
+        return real'(random_range(5, 95)) / 100.0;
+    endfunction
+
+    task automatic assert_ahb_reset();
+        rst_ahb_n = 1'b0;
+        ahb_release_count = 0;
+    endtask
+
+    task automatic release_ahb_reset();
+        rst_ahb_n = 1'b1;
+    endtask
+
+    // Returns just after the release edge, so that a transfer requested
+    // now is presented in the first cycle allowed after it.
+    task automatic wait_ahb_release();
+        wait (rst_ahb_n === 1'b1 && ahb_release_count >= AHB_RELEASE_EDGE);
+    endtask
+
+    // The matrix's first strobe after a detector reset, driven at the first
+    // falling edge of clk_det that is FIRST_STROBE_CYCLES or more after
+    // rst_det_n rose
+    task automatic matrix_start_earliest();
+        realtime earliest = det_rise_time + real'(FIRST_STROBE_CYCLES) * det_period_ns;
+
+        if ($realtime < earliest) #(earliest - $realtime);
+        matrix_start(det_edge + 1);
+    endtask
+
+    // Pulse the chosen resets for exactly their minimum length. Together,
+    // they start up to two clk_ahb cycles apart in either order, so they
+    // are also released in either order.
+    task automatic minimum_resets(bit det, bit ahb);
+        real det_start = 0.0;
+        real ahb_start = 0.0;
+        real lag;
+
+        if (det && ahb && random_below(4) != 0) begin
+            lag = 2.0 * ahb_period_ns * real'(random_range(1, 999)) / 1000.0;
+            if (random_below(2) == 0) det_start = lag;
+            else ahb_start = lag;
+        end
+        fork
+            if (det) begin
+                #(det_start);
+                assert_det_reset();
+                #(reset_min_ns());
+                release_det_reset();
+            end
+            if (ahb) begin
+                #(ahb_start);
+                assert_ahb_reset();
+                #(reset_min_ns());
+                release_ahb_reset();
+            end
+        join
+    endtask
+
+    // Detector-domain reads from the first clk_ahb cycle after the caller's
+    // release. Each may end with ERROR only until STATUS[0] has cleared,
+    // and the first one done must return the expected value.
+    task automatic reads_after_det_reset(logic [12:0] address, logic [31:0] expected, string name);
+        logic [31:0] data;
+        logic [31:0] status;
+        bit error;
+        bit aborted;
+        bit released;
+        int attempts;
+
+        released = 0;
+        for (attempts = 0; attempts < 40; attempts++) begin
+            ahb_transfer(address, 0, 3'd2, 32'd0, data, error, aborted);
+            if (aborted) begin
+                fail($sformatf("%s cut by reset", name));
+                return;
+            end
+            if (error && released) fail($sformatf("%s ended with ERROR after STATUS[0] cleared", name));
+            if (!error) begin
+                if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+                reg_check(ADDR_STATUS, 32'h0, {"STATUS after ", name});
+                return;
+            end
+            reg_read(ADDR_STATUS, status);
+            if (status[0] == 1'b0) released = 1;
+        end
+        fail($sformatf("%s still ends with ERROR after %0d tries", name, attempts));
+    endtask
+
+    // Reset values of every detector-domain register
+    task automatic check_det_reset_values(string when);
+        reg_check(ADDR_NOISE_FLOOR, 32'h0, {"NOISE_FLOOR ", when});
+        for (int k = 0; k < BINS; k++) reg_check(ADDR_THRESHOLD0 + 13'(4 * k), 32'h0, $sformatf("THRESHOLD%0d %s", k, when));
+        reg_check(ADDR_ERRORS, 32'h0, {"ERRORS ", when});
+        check_dead_time_window(when);
+    endtask
+
+    // With the shutter high through a detector reset, rows captured during
+    // the clear sweep count as dead time while the read crosses the bridge.
+    // The count read must lie between the model's counts before and after.
+    task automatic check_dead_time_window(string when);
+        longint counted_before = model.dead_time;
+        logic [31:0] data;
+
+        reg_read(ADDR_DEAD_TIME, data);
+        if (longint'(data) < counted_before || longint'(data) > model.dead_time) begin
+            fail($sformatf("DEAD_TIME %s reads %0d, expected %0d to %0d", when, data, counted_before, model.dead_time));
+        end
+    endtask
+
+    // Registers and trims that an AHB reset alone must leave as they were
+    task automatic check_det_unchanged(string when);
+        reg_check(ADDR_NOISE_FLOOR, 32'(model.noise_floor), {"NOISE_FLOOR ", when});
+        for (int k = 0; k < BINS; k++) reg_check(ADDR_THRESHOLD0 + 13'(4 * k), 32'(model.threshold[k]), $sformatf("THRESHOLD%0d %s", k, when));
+        for (int i = 0; i < 8; i++) begin
+            int strip = random_below(STRIPS);
+            int pixel = random_below(PIXELS);
+            reg_check(trim_address(strip, pixel), model.trim[strip][pixel], $sformatf("TRIM strip %0d pixel %0d %s", strip, pixel, when));
+        end
+    endtask
+
+    function automatic logic [31:0] value_other_than(logic [31:0] first, logic [31:0] second, int bits);
+        logic [31:0] value;
+        do value = random32() & ((32'd1 << bits) - 1);
+        while (value == first || value == second || value == 0);
+        return value;
+    endfunction
+
+    // One lone winner in every row of every strip, with trims written for
+    // those pixels only
+    task automatic lone_frame();
+        csc_scan scan = new();
+        longint row0;
+        int base;
+
+        note("a frame of lone winners after the resets");
+        scan_source = SCANS_ZERO;
+        ready_mode = READY_HIGH;
+        base = random_below(COLUMNS);
+        for (int r = 0; r < ROWS; r++) put_lone(scan, r, (5 * r + base) % COLUMNS, random_range(60, 250));
+        write_config(random_range(0, 20), 0, 300, 600, 900);
+        write_trims_for(scan, random_trim());
+        clear_written();
+        queue_scan(scan, row0);
+        shutter_at(row0 - 4, 1'b1);
+        wait_edge(row0 + ROWS * row_spacing - 5);
+        shutter = 1'b0;
+        wait_frames_done();
+        for (int s = 0; s < STRIPS; s++) begin
+            for (int r = 0; r < ROWS; r++) begin
+                bit seen = 0;
+                for (int c = 0; c < COLUMNS; c++) seen |= written[s][r][c];
+                if (!seen) fail($sformatf("lone winner of strip %0d row %0d not counted", s, r));
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Each reset alone in mid-traffic
+    // ========================================================================
+
+    // A status read is waiting on the bridge when rst_det_n falls, and the
+    // matrix strobes at random while the pin is low.
+    task automatic det_reset_in_traffic(bit reading);
+        logic [31:0] data;
+        bit error;
+        bit aborted;
+        bit waiting;
+        int beats;
+        int aborted_before;
+
+        note(reading ? "detector reset alone during a readout" : "detector reset alone while counting");
+        scan_source = SCANS_CLUSTERS;
+        ready_mode = READY_STALLS;
+        shutter_at(det_edge + random_range(3, 9), 1'b1);
+        wait_det(ROWS * row_spacing + random_below(ROWS * row_spacing));
+        if (reading) begin
+            shutter = 1'b0;
+            beats = random_range(20, BEATS - 20);
+            while (beat_index < beats) @(negedge clk_det);
+        end
+
+        waiting = 0;
+        aborted_before = frames_aborted;
+        fork
+            ahb_transfer(ADDR_DEAD_TIME, 0, 3'd2, 32'd0, data, error, aborted);
+            begin
+                wait (master_phase == 2);
+                #(ahb_period_ns * random_fraction());
+                waiting = (master_phase == 2 && hreadyout === 1'b0);
+                assert_det_reset();
+                reset_strobes = 1;
+                #0.05;
+                if (rdo_valid !== 1'b0) fail("rdo_valid still high after rst_det_n fell");
+            end
+        join
+        if (aborted) fail("status read cut by a detector reset alone");
+        else if (waiting && !error) fail("status read waiting at the detector reset not ended with ERROR");
+
+        reg_check(ADDR_STATUS, 32'h1, "STATUS in a detector reset");
+        reg_check(ADDR_ID, ID_VALUE, "ID in a detector reset");
+        expect_error(ADDR_FRAME, 0, 3'd2, "FRAME read in a detector reset");
+        expect_error(trim_address(random_below(STRIPS), random_below(PIXELS)), 1, 3'd2, "trim write in a detector reset");
+        shutter = 1'b1;
+        wait_det(random_range(1, 4));
+        shutter = 1'b0;
+
+        // the last random strobe is sampled while the pin is still low
+        reset_strobes = 0;
+        @(posedge clk_det);
+        #(det_period_ns * random_fraction());
+        release_det_reset();
+        if (reading && frames_aborted == aborted_before) fail("readout cut by the reset was not seen in progress");
+
+        fork
+            matrix_start_earliest();
+            reads_after_det_reset(ADDR_NOISE_FLOOR, 32'h0, "NOISE_FLOOR right after a detector reset");
+        join
+        check_det_reset_values("after a detector reset in traffic");
+        check_frame_register("during the clear sweep");
+        wait_sweep_done();
+
+        // trims are undefined after the reset
+        random_config();
+        write_all_trims(TRIMS_RANDOM);
+        random_frame(1, READY_STALLS);
+        check_dead_time("after a detector reset in traffic");
+        check_errors("after a detector reset in traffic");
+    endtask
+
+    // Shutter held high through a minimum detector reset and first sampled
+    // low on edge j after rst_det_n rises. Samples up to the release edge
+    // are ignored, so only a fall after the first sample out of reset is a
+    // frame, which the clear sweep leaves pending.
+    task automatic shutter_over_release();
+        longint rise_edge;
+
+        note("shutter falls moved over the detector release edge");
+        scan_source = SCANS_ZERO;
+        ready_mode = READY_HIGH;
+        for (int j = 1; j <= DET_RELEASE_EDGE + 3; j++) begin
+            @(posedge clk_det);
+            #(det_period_ns * real'(random_range(20, 80)) / 100.0);
+            assert_det_reset();
+            shutter = 1'b1;
+            #(reset_min_ns());
+            release_det_reset();
+            rise_edge = det_edge;
+            shutter_at(rise_edge + j, 1'b0);
+            wait_det(2);
+            fork
+                matrix_start_earliest();
+                reads_after_det_reset(ADDR_FRAME, FRAME_RESET | ((j >= DET_RELEASE_EDGE + 2) ? 32'h10 : 32'h0),
+                                      $sformatf("FRAME with the shutter first sampled low on edge %0d", j));
+            join
+            wait_frames_done();
+        end
+    endtask
+
+    // A detector-domain access is crossing when rst_ahb_n falls, and write
+    // transfers are presented in every cycle while the pin is low.
+    task automatic ahb_reset_in_traffic(bit reading);
+        logic [31:0] data;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        bit error;
+        bit aborted;
+        bit cut_error;
+        bit cut_aborted;
+        int beats;
+        int cycles;
+
+        note(reading ? "AHB reset alone during a readout" : "AHB reset alone while counting");
+        scan_source = SCANS_CLUSTERS;
+        ready_mode = READY_STALLS;
+        shutter_at(det_edge + random_range(3, 9), 1'b1);
+        wait_det(random_range(20, ROWS * row_spacing));
+        if (reading) begin
+            wait_det(ROWS * row_spacing);
+            shutter = 1'b0;
+            beats = random_range(20, BEATS - 100);
+            while (beat_index < beats) @(negedge clk_det);
+        end
+
+        old_value = 32'(model.noise_floor);
+        new_value = value_other_than(old_value, old_value, 8);
+        fork
+            if (reading) ahb_transfer(ADDR_NOISE_FLOOR, 1, 3'd2, new_value, data, error, aborted);
+            else ahb_transfer(ADDR_DEAD_TIME, 0, 3'd2, 32'd0, data, error, aborted);
+            begin
+                wait (master_phase == 2);
+                #(ahb_period_ns * real'(random_range(5, 300)) / 100.0);
+                assert_ahb_reset();
+            end
+        join
+        cut_error   = error;
+        cut_aborted = aborted;
+        if (reading && !cut_aborted && cut_error) fail("NOISE_FLOOR write during a readout ended with ERROR");
+
+        // none of these may be taken
+        wait (master_phase == 0);
+        cycles = random_range(RESET_MIN_AHB_CYCLES, 2 * RESET_MIN_AHB_CYCLES);
+        repeat (cycles) begin
+            @(negedge clk_ahb);
+            hsel   = 1'b1;
+            haddr  = ADDR_NOISE_FLOOR;
+            htrans = TRANS_NONSEQ;
+            hwrite = 1'b1;
+            hsize  = 3'd2;
+            hwdata = value_other_than(old_value, new_value, 8);
+        end
+        @(negedge clk_ahb);
+        hsel   = 1'b0;
+        htrans = TRANS_IDLE;
+        hwdata = value_other_than(old_value, new_value, 8);
+        #(ahb_period_ns * random_fraction());
+        release_ahb_reset();
+
+        // first transfer allowed, to a detector-domain register
+        wait_ahb_release();
+        if (reading) begin
+            ahb_transfer(ADDR_NOISE_FLOOR, 0, 3'd2, 32'd0, value, error, aborted);
+            if (error || aborted) fail("NOISE_FLOOR read in the first cycle after an AHB reset not done");
+            else if (value != old_value && value != new_value) fail($sformatf("NOISE_FLOOR %h after an AHB reset, expected %h or %h", value, old_value, new_value));
+            else if (!cut_aborted && value != new_value) fail("NOISE_FLOOR write that ended with OKAY lost by the AHB reset");
+            model.noise_floor = int'(value[7:0]);
+        end else begin
+            ahb_transfer(ADDR_ERRORS, 0, 3'd2, 32'd0, value, error, aborted);
+            if (error || aborted) fail("ERRORS read in the first cycle after an AHB reset not done");
+            else if (value != model.errors) fail($sformatf("ERRORS %h in the first cycle after an AHB reset, expected %h", value, model.errors));
+        end
+        reg_check(ADDR_ID, ID_VALUE, "ID after an AHB reset");
+        reg_check(ADDR_STATUS, 32'h0, "STATUS after an AHB reset");
+
+        // the detector domain went on
+        wait_det(2 * ROWS * row_spacing);
+        shutter = 1'b0;
+        wait_frames_done();
+        check_det_unchanged("after an AHB reset in traffic");
+        check_dead_time("after an AHB reset in traffic");
+        check_errors("after an AHB reset in traffic");
+        check_frame_register("after an AHB reset in traffic");
+    endtask
+
+    task automatic test_resets_alone();
+        start_up(reset_min_ns() + 0.3);
+        random_config();
+        write_all_trims(TRIMS_RANDOM);
+        cluster_count_max = 14;
+
+        det_reset_in_traffic(0);
+        det_reset_in_traffic(1);
+        ahb_reset_in_traffic(0);
+        ahb_reset_in_traffic(1);
+        shutter_over_release();
+        lone_frame();
+        check_errors("at the end");
+    endtask
+
+    // ========================================================================
+    // Resets at their minimum length
+    // ========================================================================
+
+    // Both resets from the power-up state, overlapping in a random order
+    task automatic power_up_minimum();
+        #1;
+        fork
+            minimum_resets(1, 1);
+            begin
+                wait (rst_det_n === 1'b0);
+                reset_edge = det_edge + 1;
+            end
+        join
+        wait_ahb_release();
+        reg_check(ADDR_ID, ID_VALUE, "ID in the first cycle after power-up");
+        fork
+            matrix_start_earliest();
+            reads_after_det_reset(ADDR_FRAME, FRAME_RESET, "FRAME after power-up");
+        join
+        check_det_reset_values("after power-up");
+        wait_sweep_done();
+        reg_check(ADDR_FRAME, 32'h0, "FRAME after the clear sweep");
+    endtask
+
+    // Traffic in a random state, a status read in flight, then one of the
+    // kinds of minimum reset: 0 detector alone, 1 AHB alone, 2 both.
+    task automatic reset_from_traffic(int kind);
+        bit det = (kind != 1);
+        bit ahb = (kind != 0);
+        int state;
+        int beats;
+        logic [31:0] data;
+        logic [31:0] value;
+        bit error;
+        bit aborted;
+        bit waiting;
+
+        state = random_below(3);
+        note($sformatf("minimum reset of kind %0d from traffic state %0d", kind, state));
+        scan_source = SCANS_CLUSTERS;
+        ready_mode = READY_STALLS;
+        shutter_at(det_edge + random_range(3, 9), 1'b1);
+        case (state)
+            0: wait_det(random_range(1, 3 * ROWS * row_spacing));
+            1: begin
+                wait_det(ROWS * row_spacing);
+                shutter = 1'b0;
+                wait_det(random_range(1, DRAIN_CYCLES + 4));
+            end
+            default: begin
+                wait_det(ROWS * row_spacing);
+                shutter = 1'b0;
+                beats = random_range(1, BEATS / 2);
+                while (beat_index < beats) @(negedge clk_det);
+            end
+        endcase
+
+        waiting = 0;
+        fork
+            ahb_transfer(ADDR_DEAD_TIME, 0, 3'd2, 32'd0, data, error, aborted);
+            begin
+                wait (master_phase != 0);
+                #(ahb_period_ns * real'(random_range(5, 500)) / 100.0);
+                waiting = (master_phase != 0) && !(master_phase == 2 && hreadyout === 1'b1);
+                if (random_below(2) == 0) shutter = 1'b0;
+                minimum_resets(det, ahb);
+            end
+        join
+        if (det && !ahb && waiting && !error) fail("status read waiting at the detector reset not ended with ERROR");
+        if (!ahb && aborted) fail("status read cut by a detector reset alone");
+
+        if (ahb) begin
+            wait_ahb_release();
+            reg_check(ADDR_ID, ID_VALUE, "ID in the first cycle after an AHB reset");
+        end
+        if (det) begin
+            fork
+                matrix_start_earliest();
+                reads_after_det_reset(ADDR_NOISE_FLOOR, 32'h0, "NOISE_FLOOR after a minimum detector reset");
+            join
+            check_det_reset_values("after a minimum detector reset");
+            check_frame_register("after a minimum detector reset");
+            shutter = 1'b0;
+            wait_sweep_done();
+            random_config();
+            write_all_trims(TRIMS_RANDOM);
+        end else begin
+            ahb_transfer(ADDR_ERRORS, 0, 3'd2, 32'd0, value, error, aborted);
+            if (error || aborted || value != model.errors) fail($sformatf("ERRORS after an AHB reset: data %h error %b", value, error));
+            shutter = 1'b0;
+            wait_frames_done();
+            check_det_unchanged("after a minimum AHB reset");
+            check_frame_register("after a minimum AHB reset");
+        end
+        random_frame(1, READY_STALLS);
+        check_dead_time("after a minimum reset from traffic");
+        check_errors("after a minimum reset from traffic");
+    endtask
+
+    // A detector-domain write or read with the chosen resets asserted a
+    // number of clk_det cycles after its address phase is driven. The
+    // access must end, the register must hold the old value, the new one or
+    // its reset value as stated, and the next access must get its own data.
+    task automatic cut_transfer(bit write, int offset, int kind);
+        bit det = (kind != 1);
+        bit ahb = (kind != 0);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] other_value;
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] later;
+        bit error;
+        bit aborted;
+        bit cut_error;
+        bit cut_aborted;
+        int phase;
+        logic ready;
+        string operation;
+        string where;
+
+        operation = write ? "write" : "read";
+        where = $sformatf("%s cut %0d clk_det cycles in by reset kind %0d", operation, offset, kind);
+        old_value   = value_other_than(32'h0, 32'h0, 8);
+        new_value   = value_other_than(old_value, old_value, 8);
+        other_value = value_other_than(old_value, new_value, 11);
+        reg_write(ADDR_NOISE_FLOOR, old_value);
+        reg_write(ADDR_THRESHOLD0 + 4, other_value);
+
+        fork
+            ahb_transfer(ADDR_NOISE_FLOOR, write, 3'd2, new_value, data, error, aborted);
+            begin
+                @(negedge clk_ahb);
+                #(det_period_ns * (real'(offset) + random_fraction()));
+                phase = master_phase;
+                ready = hreadyout;
+                minimum_resets(det, ahb);
+            end
+        join
+
+        // outcome of the cut access
+        cut_error   = error;
+        cut_aborted = aborted;
+        if (phase == 0 && (cut_error || cut_aborted)) fail($sformatf("%s: access done before the reset later failed", where));
+        if (!ahb && cut_aborted) fail($sformatf("%s: aborted without an AHB reset", where));
+        if (det && !ahb && phase != 0 && !(phase == 2 && ready === 1'b1) && !cut_error) fail($sformatf("%s: waiting access not ended with ERROR", where));
+        if (!write && !cut_error && !cut_aborted && data !== old_value) fail($sformatf("%s: read %h, expected %h", where, data, old_value));
+
+        // first access allowed after the resets, to another register
+        if (ahb) wait_ahb_release();
+        if (det) begin
+            reads_after_det_reset(ADDR_THRESHOLD0 + 4, 32'h0, {"THRESHOLD1 after a ", where});
+        end else begin
+            ahb_transfer(ADDR_THRESHOLD0 + 4, 0, 3'd2, 32'd0, value, error, aborted);
+            if (error || aborted || value !== other_value) fail($sformatf("%s: THRESHOLD1 in the first cycle after the reset: data %h error %b aborted %b, expected %h", where, value, error, aborted, other_value));
+        end
+
+        // no half-done write appears later
+        reg_read(ADDR_NOISE_FLOOR, value);
+        if (det) begin
+            if (value !== 32'h0) fail($sformatf("%s: NOISE_FLOOR %h, expected its reset value", where, value));
+        end else if (!write || (cut_error && !cut_aborted)) begin
+            if (value !== old_value) fail($sformatf("%s: NOISE_FLOOR %h, expected the old value %h", where, value, old_value));
+        end else if (!cut_aborted) begin
+            if (value !== new_value) fail($sformatf("%s: NOISE_FLOOR %h, expected the new value %h", where, value, new_value));
+        end else if (value !== old_value && value !== new_value) begin
+            fail($sformatf("%s: NOISE_FLOOR %h, expected %h or %h", where, value, old_value, new_value));
+        end
+        wait_det(40);
+        reg_read(ADDR_NOISE_FLOOR, later);
+        if (later !== value) fail($sformatf("%s: NOISE_FLOOR changed from %h to %h after the reset", where, value, later));
+        model.noise_floor  = int'(later[7:0]);
+        model.threshold[1] = det ? 0 : int'(other_value);
+    endtask
+
+    task automatic test_resets_minimum();
+        int span;
+
+        power_up_minimum();
+        random_config();
+        write_all_trims(TRIMS_RANDOM);
+        cluster_count_max = 14;
+        random_frame(1, READY_HIGH);
+
+        for (int kind = 0; kind < 3; kind++) reset_from_traffic(kind);
+
+        note("minimum resets in every clk_det cycle of a crossing access");
+        matrix_on = 0;
+        shutter = 1'b0;
+        wait_frames_done();
+        reg_write(ADDR_NOISE_FLOOR, 32'h11);
+        span = 2 * (ahb_wait_cycles + 2) + 2;
+        note($sformatf("a detector-domain write takes %0d wait states, %0d clk_det offsets swept", ahb_wait_cycles, span + 1));
+        for (int write = 0; write < 2; write++) begin
+            for (int offset = 0; offset <= span; offset++) begin
+                for (int kind = 0; kind < 3; kind++) cut_transfer(write, offset, kind);
+            end
+        end
+        wait_sweep_done();
+        matrix_start(det_edge + 2);
+        lone_frame();
+        check_errors("at the end");
     endtask
