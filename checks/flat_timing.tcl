@@ -176,6 +176,8 @@ foreach strip $strips {
 set bus_members {
     "shutter"                       {instances {*g_shutter*}}
     "detector reset tree"           {pins rst_det_n}
+    "detector reset stations"       {instances {u_reset_station*}}
+    "row inputs"                    {instances {row_buffer_*}}
     "configuration bus"             {instances {u_east_config/* u_west_config/*}}
     "trim bus"                      {instances {u_west_trim_station/*}}
     "readout bus"                   {instances {u_readout/station_*}}

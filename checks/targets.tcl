@@ -239,6 +239,35 @@ if {$shutter eq "NULL" || [$shutter getNet] eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset stations
+# ----------------------------------------------------------------------------
+# Each partition's rst_det_n comes from a station of its own beside the pin.
+# A merged or distant station would bring back the long reset wire into the
+# partition's input clock gate.
+if {$top ne ""} {
+    foreach index {0 1 2 3} {
+        set strip [$top findInst u_strip$index]
+        set pin   [expr {$strip eq "NULL" ? "NULL" : [$strip findITerm rst_det_n]}]
+        set driver ""
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            foreach iterm [[$pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+        }
+        if {$driver eq "" || ![string match "u_reset_station$index/*" [$driver getName]]} {
+            target "reset station of u_strip$index" 0 \
+                "driven by [expr {$driver eq "" ? "nothing" : [$driver getName]}]" "u_reset_station$index beside the pin"
+            continue
+        }
+        lassign [box_um $top [$pin getBBox]] px0 py0 px1 py1
+        lassign [box_um $top [$driver getBBox]] dx0 dy0 dx1 dy1
+        set distance [expr {abs(($px0 + $px1 - $dx0 - $dx1) / 2) + abs(($py0 + $py1 - $dy0 - $dy1) / 2)}]
+        target "reset station of u_strip$index" [expr {$distance <= 50.0}] \
+            [format "%s, %.1f um from the pin" [$driver getName] $distance] "own station within 50 um"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Static IR drop of both levels
 # ----------------------------------------------------------------------------
 # The drops add, since the partition's rails hang from the top's grid.

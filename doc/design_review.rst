@@ -288,3 +288,44 @@ dead-time slot from strip 3's strobe output".
      - The partitions stand 2 um below the north edge (plan, section 6.1).
      - signoff parasitics at the top, the floorplan check
      - fixed in the floorplan, top sign-off not yet run on it
+   * - SR-15
+     - One synchronizer at the east end drove about 6 mm of reset net into
+       every partition's rst_det_n, and inside u_strip0 that pin feeds the
+       enable of the input clock gate, which is clocked ahead of the
+       partition's registers by much of its insertion delay. Flat timing
+       missed setup by 0.736 ns there, and top sign-off by 0.361 ns at
+       u_strip0/rst_det_n (run 9).
+     - serious
+     - One release stage of equal depth on every branch: a station beside
+       each partition's pin and one for the top's own logic, each clearing
+       with the synchronizer and releasing one edge later, with the test
+       bypass (plan, section 2.2). The whole domain leaves reset on the third
+       edge, the first-strobe rule of 8 cycles still holds (interface
+       specification, section 8.1). This changes the architecture's single
+       balanced reset tree.
+     - test=resets, test=resets_alone, test=resets_minimum on the RTL;
+       check-targets (reset station of each partition); flat timing and top
+       sign-off on the routed top
+     - pass on the RTL (12 of 12 runs); routed top in run 12
+   * - SR-16
+     - Sign-off's comparison of the RTL and the final netlist (equiv and
+       rtl) failed on the 8 partition scan inputs, which the RTL ties to the
+       scan_in ports and the stitch joins to the top's chains (run 9).
+     - minor
+     - The sign-off configuration holds u_strip*/scan_in* at 0 in the
+       functional comparison, since the partition reads them only while
+       scan_en is high.
+     - signoff equiv and rtl at the top
+     - pass on run 9's netlist
+   * - SR-17
+     - The partition's a31oi_1 driving a net into u_queue, detoured by the
+       detailed router in the congested south middle, reached 1.547 ns of
+       slew and 42.35 fF against 1.492 ns and 40.29 fF (run 9).
+     - minor
+     - The ECO stage on the routed database upsizes the driver and routes
+       only the changed nets again. Its extraction runs in sessions of its
+       own, since OpenRCX rewrites the router's wires and the router then
+       stopped on DRT-1010 (run 7). The congestion itself was not relieved
+       at placement.
+     - signoff at the partition, recorded
+     - pass (run 11, SIGNOFF PASS, setup +0.310 ns, hold +0.054 ns)

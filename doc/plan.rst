@@ -96,7 +96,7 @@ Instance              Pin        Clock    Output clears
 ====================  =========  =======  ======================================
 u_detector_reset      rst_det_n  clk_det  the detector domain, partitions
                                           included, and the detector half of
-                                          the bridge
+                                          the bridge, through the stations
 u_ahb_reset_det       rst_ahb_n  clk_det  the detector half of the bridge
 u_ahb_reset           rst_ahb_n  clk_ahb  the AHB domain and the AHB half of
                                           the bridge
@@ -121,12 +121,20 @@ of u_detector_reset_ahb. It is 1 from the assertion of rst_det_n until the
 second clk_ahb edge after the pin rises, and while it is 1 every access to a
 detector-domain register ends with ERROR.
 
-The synchronized detector reset drives one buffer tree to every
-detector-domain register, the four partitions included, so every register
-leaves reset on the same edge. Its synchronizer is placed by the placer near
-the east edge, and the tree to u_strip0 takes about 4.7 ns, which misses the
-partition's reset budget (run 9). Holding the synchronizer at the middle of
-the die was tried in run 10 and is not yet in the flow.
+The synchronized detector reset leaves the east end through one more
+release stage, csc_top_reset_station, of equal depth on every branch. One
+station (u_resets/u_detector_station) drives the top's own detector-domain
+registers, and one beside each partition (u_reset_station0 to
+u_reset_station3) drives that partition's rst_det_n pin from about 5 um away.
+Each station clears asynchronously with the synchronizer and releases one
+clk_det edge after it, so the top and all four partitions leave reset on the
+same edge, the third after the pin rises. A station passes its input
+straight through in test mode, as the synchronizer does. The long wire now
+runs from the synchronizer to the stations, timed as a full-cycle recovery
+path on the top's clock. Before the stations, the tree from the synchronizer
+reached u_strip0's input clock gate, which is clocked ahead of the
+partition's registers by much of its insertion delay, and missed setup by
+0.736 ns in flat timing (run 9).
 The partition takes the already synchronized reset on rst_det_n and has no
 test_mode port, because the top applies the bypass ahead of it.
 
@@ -135,8 +143,8 @@ as 90 ns in the Selenite-CSC interface specification, section 8.3). The
 structure above does not set this length. Every synchronizer, both bridge
 halves and every register with a reset are cleared asynchronously when the
 pin falls. The partition registers that are flushed rather than reset
-(section 3.3) get two clk_det edges with the reset still asserted from the
-synchronizer's release alone, the first edge after the pin rises and the
+(section 3.3) get three clk_det edges with the reset still asserted from the
+release path alone, the first two edges after the pin rises and the
 release edge. The figure of 4 clk_ahb cycles (8 clk_det cycles) is the length
 at which test=resets applies each reset alone, both together and in each
 cycle of a crossing write, and those runs pass. A shorter reset is not
@@ -448,8 +456,8 @@ events          out   9.0     evt_valid, evt_pixel[7:0],          leaves 2.1 ins
                               evt_energy[9:0]                     SRAM's address setup take the rest
 status          out   8.0     west_mismatch, east_mismatch,       leaves 3.1 inside, caught by the top's status
                               queue_overflow                      station
-reset           in    5.0     rst_det_n                           top's part of the balanced reset tree, which
-                                                                  leaves about 5.5 for the partition's own buffers
+reset           in    5.0     rst_det_n                           the top's station beside the pin, which leaves
+                                                                  about 5.5 for the partition's own buffers
 scan in         in    4.0     scan_en, scan_in[1:0]               func, scan off
 scan out        out   5.0     scan_out[1:0]                       func, scan off
 ==============  ====  ======  ==================================  ==================================================
@@ -512,33 +520,37 @@ The bands are given in the following table, from north to south.
 =======  ===========  =====================================  ======================================
 Band     Height       West of the keep-out                   East of the keep-out
 =======  ===========  =====================================  ======================================
+row      17.44 um     one input buffer per row port          one input buffer per row port
 north    168.64 um    u_strip0, channel, u_strip1            u_strip2, channel, u_strip3, then the
                                                              AHB-Lite slave, registers and readout
                                                              end
-middle   475.34 um    rebin 0 and 1, stations                rebin 2 and 3, stations, east-end logic
+middle   451.00 um    rebin 0 and 1, stations                rebin 2 and 3, stations, east-end logic
 south    416.54 um    end slot, u_hist0, gap, u_trim0, gap,  end slot, u_hist2, gap, u_trim1, gap,
                       u_hist1, end slot                      u_hist3, end slot
-bottom   39.48 um     port 0 wiring                          port 0 wiring
+bottom   46.38 um     port 0 wiring, trim bus                port 0 wiring
 =======  ===========  =====================================  ======================================
 
 The placed instances are listed in the following table, all in R0. The
-partitions stand 2 um below the north edge, so that every row pin reaches
-its partition pin through a short met2 wire (run 8 found row nets without
-wire, which extraction cannot annotate, with the partitions flush).
+partitions stand below a band of six cell rows along the north edge, which
+holds one buf_2 for each of the 516 row ports straight below its pin, so
+that every row port meets a top-level buffer and every row net has a wire
+for extraction (run 8 found row nets without wire with the partitions flush,
+and run 9 row ports without a buffer with the partitions 2 um below the
+edge).
 
 ========  ==========  ===========  ============================
 Instance  x (um)      y (um)       Size (um)
 ========  ==========  ===========  ============================
-u_strip0  20.24       929.36       1,100.28 x 168.64
-u_strip1  1,160.08    929.36       1,100.28 x 168.64
-u_strip2  3,020.36    929.36       1,100.28 x 168.64
-u_strip3  4,160.20    929.36       1,100.28 x 168.64
-u_hist0   60.26       39.48        683.1 x 416.54
-u_trim0   803.62      39.48        683.1 x 416.54
-u_hist1   1,546.98    39.48        683.1 x 416.54
-u_hist2   3,030.02    39.48        683.1 x 416.54
-u_trim1   3,773.38    39.48        683.1 x 416.54
-u_hist3   4,516.74    39.48        683.1 x 416.54
+u_strip0  20.24       913.92       1,100.28 x 168.64
+u_strip1  1,160.08    913.92       1,100.28 x 168.64
+u_strip2  3,020.36    913.92       1,100.28 x 168.64
+u_strip3  4,160.20    913.92       1,100.28 x 168.64
+u_hist0   60.26       46.38        683.1 x 416.54
+u_trim0   803.62      46.38        683.1 x 416.54
+u_hist1   1,546.98    46.38        683.1 x 416.54
+u_hist2   3,030.02    46.38        683.1 x 416.54
+u_trim1   3,773.38    46.38        683.1 x 416.54
+u_hist3   4,516.74    46.38        683.1 x 416.54
 ========  ==========  ===========  ============================
 
 u_strip0 is moved 20.24 um in from the west edge, so that its tied-off
@@ -546,10 +558,13 @@ exchange pins can be routed. The channels between u_strip0 and u_strip1 and
 between u_strip2 and u_strip3 are 39.56 um wide, and u_strip3 leaves
 1,339.52 um at the east end for the east-end logic. The SRAMs keep gaps and
 end slots of at least 60 um, which are held clear of logic by soft
-blockages. The SRAM top edge (456.02 um) is placed at a multiple of 6.9 um
+blockages. The SRAM top edge (462.92 um) is placed at a multiple of 6.9 um
 plus the inset of the LEF's met1 and met2 obstruction, so that the global
 router's row of 6.9 um gcells above the SRAM keeps its whole vertical met2
-capacity.
+capacity. The bottom channel is 46.38 um high, one gcell row more than the
+first plan's 39.48 um, since it carries the trim bus to u_trim0 besides the
+port 0 wiring and overflowed met3 at u_trim1's west end by one or two tracks
+at 39.48 um (run 12).
 
 6.2 Sizes
 ---------
@@ -676,13 +691,26 @@ activity of the sustained workload run.
 
 clk_det enters at the east edge and runs west on a placed trunk of
 clkbuf_16 stations along the middle band, detouring around the keep-out.
-Each station has a register tap, a gate tap for the clock gates near it,
-and feeds the partition tap nearest to it. Delay buffers ahead of each tap
-and each clock gate bring every group to the latest one at the slow corner,
-and each partition's clock pin to that arrival less the partition's
-insertion delay, which its Liberty view gives (2.49 ns at ss_100C_1v60 and
-0.92 ns at ff_n40C_1v95, run 7). In the partition, a leaf whose loads
-reach beyond 250 um to one side gives those loads a clkbuf_8 of their own.
+Each station drives only the next one and a local clkbuf_16, which feeds
+the station's register tap, its gate tap for the clock gates near it, and
+the partition tap nearest to it. The trunk's latency comes from its
+stations, 0.7 to 0.8 ns each at the slow corner, so the west end is about
+4.2 ns behind the east end, and the registers at the east end wait for the
+west end through delay buffers. Delay that every group of a station needs
+goes ahead of its local buffer, where the groups share it, and only the
+remainder ahead of each tap and each clock gate. Every group reaches the
+latest one at the slow corner, and each partition's clock pin that arrival
+less the mean latency of the partition's port registers, which its timing
+view sessions write (2.41 ns at ss_100C_1v60 and 0.89 ns at ff_n40C_1v95,
+run 11). The ECO stage measures each partition's port registers against
+the top's registers on the extracted wires and adds or removes a delay cell
+at its tap until they are within 0.1 ns at the slow corner.
+
+A sink that the tree builder hangs more than 200 um from its buffer moves to
+a clkbuf_8 of its own at the centroid of its sinks, which keeps the clock
+slew at every pin under sign-off's 150 ps at the typical corner. In the
+partition, a leaf whose loads reach beyond 250 um to one side gives those
+loads a clkbuf_8 of their own.
 
 Each SRAM clock pin has a clkbuf_8 of its own, fed from the nearest leaf
 of the register tree that reaches the trunk through buffers alone, so the
@@ -742,35 +770,15 @@ The worst top path starts at u_trim0's dout0 on the SRAM's south edge.
 9.2 Bus plan
 ------------
 
-The long buses are listed in the following table with the stations as built.
-The slack of each bus is the worst flat setup slack with extracted
-parasitics at the slow corner in functional mode, from run 9. The layers
-and detours are those planned.
+.. include:: bus_table.rst
 
-=============================  =====================================  ==========  ======================  ==============
-Bus                            Stations                               Layers      Detour                  Worst flat
-                                                                                                          slack
-=============================  =====================================  ==========  ======================  ==============
-shutter and dead time          pin register at the east end, then     met3, met4  above the keep-out,     +2.222
-                               four equal chains of two, the second               about 0.6 mm, strips
-                               south of each partition                            0 and 1
-detector reset tree            none, a balanced buffer tree from the  met3, met4  with the clock trunk    -0.736
-                               east end, recovery timed
-configuration bus              register block, station E (strips 2,   met3, met4  above the keep-out,     +0.582
-                               3), station W (strips 0, 1)                        about 0.6 mm
-trim bus                       one request station to u_trim0, none   met3, met4  none, runs in the       +0.270
-                               to u_trim1, read data from a local                 bottom channel below
-                               register beside each table                         the keep-out
-readout bus                    one command delay register to the      met3, met4  below the keep-out,     +3.569
-                               east pair, one 64-bit merge station                about 0.5 mm
-                               for the west pair, skid buffer of 8
-status pulses                  one 12-bit station eastward            met3, met4  above the keep-out,     +3.392
-                                                                                  about 0.6 mm
-u_strip1 to u_strip2 exchange  none, a buf_4 on each net midway       met3        none, straight above    +3.317
-                               across the gap                                     the keep-out, 760 um
-scan chains                    16 lockup latches                      met2, met3  below the keep-out,     +0.270
-                                                                                  about 0.5 mm
-=============================  =====================================  ==========  ======================  ==============
+9.3 Hand-off views
+------------------
+
+Each Liberty view is compared with the routed timing of its level at the
+input setup and hold and the clock-to-output of chosen ports. A view may
+differ by at most 25 ps, half the hold uncertainty of 50 ps, so that an
+error in a view never uses more than half of the chip's hold margin.
 
 10. Deviations from the first plan
 ==================================

@@ -299,13 +299,15 @@ foreach entry [concat $strips $srams] {
 rule "macros fixed in R0" [expr {[llength $strips] == 4 && [llength $srams] == 6 && ![llength $wrong]}] \
     "[llength $strips] partitions, [llength $srams] SRAMs [lrange $wrong 0 3]"
 
-# Partitions by name west to east, two on each side of the keep-out, 2 um
-# below the north edge, with at most 40 um between the two of a pair.
+# Partitions by name west to east, two on each side of the keep-out, below
+# the north band of six cell rows for the row buffers, with at most 40 um
+# between the two of a pair.
 set order [lmap entry $strips {[lindex $entry 4] getName}]
 set sides [lmap entry $strips {expr {[lindex $entry 2] <= [lindex $keepout 0] ? "west" : [lindex $entry 0] >= [lindex $keepout 2] ? "east" : "over"}}]
-set flush [lmap entry $strips {expr {abs([lindex $entry 3] - ($dy1 - 2.0)) < 0.01}}]
+set band_bottom [expr {2.72 * (int(floor($dy1 / 2.72)) - 6)}]
+set flush [lmap entry $strips {expr {abs([lindex $entry 3] - $band_bottom) < 0.01}}]
 set channels [list [expr {[lindex $strips 1 0] - [lindex $strips 0 2]}] [expr {[lindex $strips 3 0] - [lindex $strips 2 2]}]]
-rule "partitions in order, 2 um below the north edge" \
+rule "partitions in order, below the north band of six rows" \
     [expr {$order eq {u_strip0 u_strip1 u_strip2 u_strip3} && $sides eq {west west east east} && "0" ni $flush}] \
     "$order $sides"
 set margins [list [expr {[lindex $strips 0 0] - $dx0}] [expr {$dx1 - [lindex $strips 3 2]}]]

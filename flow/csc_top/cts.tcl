@@ -73,27 +73,21 @@ set north_lane  [expr {($keepout_y1 + $strip_y) / 2}]
 # ----------------------------------------------------------------------------
 # Partition insertion delay
 # ----------------------------------------------------------------------------
-# Each partition's view gives the latency from its clock pin to its
-# registers (max_clock_tree_path, rising edge), and the top drives the pin
-# earlier by that much. A view written with ideal clocks has clock-to-output
-# arcs shorter than that latency, because its arcs already place the
-# registers at the pin. Its offset is then zero, or the top would count the
-# latency twice.
+# Each partition's view comes with the mean latency from its clock pin to
+# the registers behind its data ports, written in the same session as the
+# view. The top drives the pin earlier by that much, so that those registers
+# and the top's own meet at the same time. The view's max_clock_tree_path is
+# the latest register of all, and balancing on it left u_strip0's port
+# registers 0.697 ns from the flat mean (run 9). A view written with ideal
+# clocks gives 0.
 proc strip_offset {file_name} {
-    set text [read [open $file_name]]
-    if {![regexp {pin\("clk_det"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> latency]} {
-        error "cts: no max_clock_tree_path on clk_det in $file_name"
+    set latency_file [file rootname $file_name].latency
+    if {![file exists $latency_file]} {
+        error "cts: no port register latency beside $file_name"
     }
-    set fastest 1e9
-    foreach {-> first} [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(\w+\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text] {
-        set fastest [expr {min($fastest, $first)}]
-    }
-    if {$fastest == 1e9} {
-        error "cts: no clock-to-output arc in $file_name"
-    }
-    if {$fastest < $latency} {
-        puts "cts: $file_name has clock-to-output $fastest ns below its insertion delay $latency ns, written with ideal clocks, offset 0"
-        return 0.0
+    set text [read [open $latency_file]]
+    if {![regexp -line {^port_register_latency\s+([0-9.eE+-]+)$} $text -> latency]} {
+        error "cts: no port_register_latency in $latency_file"
     }
     return $latency
 }
@@ -183,6 +177,19 @@ foreach station $stations {
     incr index
 }
 
+# Each station feeds its taps through a local buffer of its own, so that the
+# trunk drives only the next station and its slew stays sharp. In run 9 each
+# station drove its taps and delay cells directly, at 0.5 ns of slew and
+# 0.7 to 0.8 ns a station at the slow corner. The local buffer also carries
+# the delay that all of the station's groups share (see Tap balance).
+set local_nets {}
+foreach station $stations index [lsearch -all $stations *] {
+    lassign $station x y
+    set local [new_buffer sky130_fd_sc_hd__clkbuf_16 clk_det_local_$index $x [expr {$y + 10}]]
+    [$local findITerm A] connect [lindex $trunk_nets $index]
+    lappend local_nets [output_net $local clk_det_local_$index]
+}
+
 # ----------------------------------------------------------------------------
 # Register taps
 # ----------------------------------------------------------------------------
@@ -212,12 +219,13 @@ foreach iterm [$clock_net getITerms] {
 set tap_nets {}
 set tap_sinks {}
 set gate_pins {}
+set pin_station {}
 dict for {name members} $sinks {
     regexp {_(\d+)$} $name -> index
     lassign [lindex $stations $index] x y
     set offset [expr {[string match *gate* $name] ? 10 : -10}]
     set tap [new_buffer sky130_fd_sc_hd__clkbuf_16 $name [expr {$x + $offset}] [expr {$y - 10}]]
-    [$tap findITerm A] connect [lindex $trunk_nets $index]
+    [$tap findITerm A] connect [lindex $local_nets $index]
     set net [output_net $tap $name]
     foreach iterm $members {
         $iterm disconnect
@@ -227,6 +235,7 @@ dict for {name members} $sinks {
     set names [lmap iterm $members { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
     if {[string match *gate* $name]} {
         lappend gate_pins {*}$names
+        foreach pin $names { dict set pin_station $pin $index }
     } else {
         dict set tap_sinks $name $names
     }
@@ -254,13 +263,21 @@ foreach iterm [$clock_net getITerms] {
     }
     set name clk_det_[$inst getName]
     set tap [new_buffer sky130_fd_sc_hd__clkbuf_8 $name $pin_x [expr {$strip_y - 12}]]
-    [$tap findITerm A] connect [lindex $trunk_nets $nearest]
+    [$tap findITerm A] connect [lindex $local_nets $nearest]
     $iterm disconnect
     $iterm connect [output_net $tap $name]
     dict set strip_taps [$inst getName] $name
+    dict set pin_station ${name}_buffer/A $nearest
 }
 
-# A station past the last tap would drive nothing.
+# A local buffer without taps, and a station past the last tap, would
+# drive nothing.
+foreach net $local_nets {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
 while {[llength [[lindex $trunk_nets end] getITerms]] == 1} {
     set net [lindex $trunk_nets end]
     odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
@@ -282,7 +299,7 @@ foreach station $stations index [lsearch -all $stations *] {
         if {[dict exists $sinks clk_det_${kind}_$index]} { incr count [llength [dict get $sinks clk_det_${kind}_$index]] }
     }
     set fed [dict keys [dict filter $strip_taps script {strip tap} {
-        expr {[[[[$block findInst ${tap}_buffer] findITerm A] getNet] getName] eq "clk_det_trunk_$index"}
+        expr {[[[[$block findInst ${tap}_buffer] findITerm A] getNet] getName] eq "clk_det_local_$index"}
     }]]
     puts $trunk_report [format "%-24s %10.1f %10.1f %8d %s" clk_det_trunk_${index}_buffer $x $y $count $fed]
 }
@@ -320,6 +337,56 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
     -dont_use_dummy_load
+
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+# The tree builder hangs some sinks on branch nets far from their buffer,
+# and such pins reached up to 497 ps of clock slew at the typical corner,
+# where sign-off allows 150 (run 9, lockup latches among them). Sinks more
+# than 200 um from their driver move to a clkbuf_8 of their own at the
+# centroid of their 200 um tile, fed from the same net. The trunk and the
+# partition taps keep their loads.
+set reach_limit [expr {200.0 * $dbu}]
+set far_buffers 0
+foreach driver [$block getInsts] {
+    set name [$driver getName]
+    if {![string match *clkbuf* [[$driver getMaster] getName]]} continue
+    if {[regexp {^clk_det_(trunk|local)_} $name] || [string match clk_det_u_strip* $name]} continue
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set tiles {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match *clkbuf* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach_limit} continue
+        dict lappend tiles [list [expr {int($x / $reach_limit)}] [expr {int($y / $reach_limit)}]] $iterm
+    }
+    dict for {tile members} $tiles {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set label [string map {/ _ \\ {} [ {} ] {}} [$net getName]]_far_$far_buffers
+        set buffer [new_buffer sky130_fd_sc_hd__clkbuf_8 $label \
+            [expr {$sum_x / [llength $members] / double($dbu)}] [expr {$sum_y / [llength $members] / double($dbu)}]]
+        [$buffer findITerm A] connect $net
+        set far_net [output_net $buffer $label]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        puts [format "Far sinks: %d pins of %s moved to %s" [llength $members] [$net getName] [$buffer getName]]
+        incr far_buffers
+    }
+}
+puts "Far-sink buffers: $far_buffers"
 
 # ----------------------------------------------------------------------------
 # SRAM clock taps
@@ -420,6 +487,8 @@ proc clock_leaves {net} {
 set groups {}
 dict for {tap names} $tap_sinks {
     dict set groups $tap [list ${tap}_buffer/A $names 0.0]
+    regexp {_(\d+)$} $tap -> index
+    dict set pin_station ${tap}_buffer/A $index
 }
 foreach pin $gate_pins {
     set gate [file dirname $pin]
@@ -441,6 +510,40 @@ dict for {name group} $groups {
 puts [format "Tap target at ss_100C_1v60: %.3f ns" $target]
 foreach {name arrival} [lsort -stride 2 -index 1 -real -decreasing $before] {
     puts [format "  %-36s %8.3f ns" $name $arrival]
+}
+
+# What every group of a station lacks goes ahead of the station's local
+# buffer first, so that the groups share it and the 5% derate does not
+# count it on paths between them. Only the remainder goes ahead of each
+# group.
+proc station_short {index} {
+    set short 1e9
+    dict for {name group} $::groups {
+        lassign $group input pins offset
+        if {[dict get $::pin_station $input] != $index} continue
+        set short [expr {min($short, $::target - $offset - [mean_arrival $pins clk_det ss_100C_1v60])}]
+    }
+    return $short
+}
+
+set shared {}
+for {set pass 0} {$pass < 16} {incr pass} {
+    set inserted 0
+    foreach index [lsort -integer -unique [dict values $pin_station]] {
+        if {[station_short $index] <= 0.45} continue
+        lassign [[$block findInst clk_det_local_${index}_buffer] getLocation] x y
+        dict incr shared $index
+        set step [dict get $shared $index]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins [get_pins clk_det_local_${index}_buffer/A] \
+            -location [list [expr {$x / double($dbu) + 3 * $step}] [expr {$y / double($dbu)}]] \
+            -buffer_name clk_det_local_${index}_delay_$step -net_name clk_det_local_${index}_delay
+        incr inserted
+    }
+    if {!$inserted} break
+    update_arrivals
+}
+dict for {index count} $shared {
+    puts "Station $index: $count shared delay cells ahead of clk_det_local_${index}_buffer"
 }
 
 set added {}
@@ -486,7 +589,7 @@ puts [read [open build/csc_top/reports/cts_balance.txt]]
 # ----------------------------------------------------------------------------
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clk_det_trunk_* [$inst getName]] || [string match clk_det_u_strip* [$inst getName]]} {
+    if {[regexp {^clk_det_(trunk|local)_} [$inst getName]] || [string match clk_det_u_strip* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -506,14 +609,12 @@ write_clock_report build/csc_top/reports/cts_clocks_before_repair.txt $corners
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Row inputs land on their partition's pin straight below the port. A hold
-# buffer on one is placed south of the partition, and its net then has to
-# cross the partition twice, which no layer allows. Those nets stay as they
-# are, so their hold is left to the partition's input budget.
+# The port side of each row net, from the pin to its buffer in the north
+# band, stays as placed. Hold buffers go on the buffer's side, in the band.
 set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
 set_dont_touch $row_nets
 
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 

@@ -96,10 +96,11 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Partitions, north band
 # ----------------------------------------------------------------------------
-# Two partitions stand west of the keep-out and two east of it, in R0 and
-# 2 um below the north edge, with a channel of at most 40 um in each pair.
-# Flush with the edge, each row pin lay on its partition pin, and the row
-# nets had no wire and no parasitics for sign-off to read (run 8).
+# Two partitions stand west of the keep-out and two east of it, in R0,
+# with a channel of at most 40 um in each pair. Above them a band of six
+# cell rows holds one input buffer for each row port, below its pin. Flush
+# with the edge, each row pin lay on its partition pin, and the row nets had
+# no wire, no parasitics and no buffer for sign-off to read (runs 8 and 9).
 # Positions are on the met4 pitch, which the partition's width is a whole
 # number of, so every copy's pins stay on the top's tracks. u_strip0 keeps a
 # 20 um channel from the west edge, since its west exchange pins are tied
@@ -110,8 +111,10 @@ set strip_width   [expr {[$strip_master getWidth] / double($dbu)}]
 set strip_height  [expr {[$strip_master getHeight] / double($dbu)}]
 set strip_channel [snap 40.0 0.92 floor]
 set strip_margin  [snap 20.0 0.92 ceil]
-set row_stub      2.0
-set strip_y       [expr {$die_height - $strip_height - $row_stub}]
+set row_height    2.72
+set row_band      6
+set strip_top     [expr {$row_height * (int(floor($die_height / $row_height)) - $row_band)}]
+set strip_y       [expr {$strip_top - $strip_height}]
 
 set strips {}
 foreach inst [$block getInsts] {
@@ -151,7 +154,10 @@ foreach entry $strips x $strip_x {
 # ----------------------------------------------------------------------------
 # Each strip's histogram sits below it, and each trim table between the two
 # strips that it serves, all in R0 with 60 um gaps and 60 um end slots for
-# the pins on the west and east edges, over a bottom channel of about 40 um.
+# the pins on the west and east edges, over a bottom channel of about 46 um.
+# The channel is the only way to the SRAMs' port 0 pins and carries the trim
+# bus to u_trim0. At about 40 um it overflowed met3 at u_trim1's west end by
+# one or two tracks (run 12).
 set sram_master  [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set sram_width   [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height  [expr {[$sram_master getHeight] / double($dbu)}]
@@ -170,7 +176,7 @@ foreach obstruction [$sram_master getObstructions] {
     }
 }
 set obstruction_inset [expr {[$sram_master getHeight] - $obstruction_top}]
-set sram_top [expr {[snap [expr {40.0 + $sram_height}] 6.9 floor] + $obstruction_inset / double($dbu)}]
+set sram_top [expr {[snap [expr {46.9 + $sram_height}] 6.9 floor] + $obstruction_inset / double($dbu)}]
 set sram_y   [expr {$sram_top - $sram_height}]
 
 # Strip N's histogram is u_histN and trim table K serves strips 2K and 2K+1,

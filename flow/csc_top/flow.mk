@@ -119,7 +119,8 @@ TOP_STAGE_TCL := $(TOP_CORNERS) flow/csc_top/flow_sdc.tcl flow/csc_top/timing_re
                  flow/csc_top/clock_arrivals.tcl $(TOP_SDC)
 
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/placed.odb FORCE
-	@$(STAMP) $@ $< flow/csc_top/cts.tcl $(TOP_STAGE_TCL) $(TOP_STRIP_LIB_SLOW) $(TOP_STRIP_LIB_FAST)
+	@$(STAMP) $@ $< flow/csc_top/cts.tcl $(TOP_STAGE_TCL) $(TOP_STRIP_LIB_SLOW) $(TOP_STRIP_LIB_FAST) \
+	    $(TOP_STRIP_LIB_SLOW:.lib=.latency) $(TOP_STRIP_LIB_FAST:.lib=.latency)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/cts.log flow/csc_top/cts.tcl
@@ -156,7 +157,21 @@ $(TOP_DIR)/detail_route.inputs: $(TOP_DIR)/grouted.odb FORCE
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/detail_route.inputs
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/detail_route.log flow/csc_top/detail_route.tcl
 
-$(TOP_DIR)/final.inputs: $(TOP_DIR)/routed.odb FORCE
+# ECO on the routed database: the partition taps from the extracted
+# arrivals, then slew, capacitance, setup and hold, with only the changed
+# nets routed again. The layer adjustments are the route stage's.
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/routed.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl flow/csc_top/eco_taps.tcl $(TOP_STAGE_TCL) \
+	    $(TOP_STRIP_LIB_SLOW:.lib=.latency) $(TOP_STRIP_LIB_FAST:.lib=.latency)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
+	$(TOP_ENV) ECO_ODB_IN=$(TOP_DIR)/routed.odb ECO_ODB_OUT=$@ ECO_REPORTS=$(TOP_DIR)/reports/eco \
+	ECO_SDC=flow/csc_top/flow_sdc.tcl ECO_CORNERS=$(TOP_CORNERS) ECO_PRE_REPAIR_TCL=flow/csc_top/eco_taps.tcl \
+	ECO_LAYER_ADJUSTMENT="met1 0.50 met2 0.35 met3 0.20 met4 0.15" \
+	ECO_DRC_BEFORE=$(TOP_DIR)/reports/route_drc.rpt \
+	    $(TOP_OPENROAD) -log $(TOP_LOGS)/eco.log flow/common/eco.tcl
+
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $< flow/csc_top/finish.tcl $(TOP_STAGE_TCL)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs

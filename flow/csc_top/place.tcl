@@ -85,6 +85,93 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55
 
 # ----------------------------------------------------------------------------
+# Reset release stations
+# ----------------------------------------------------------------------------
+# Each partition's reset station moves just south of the partition's
+# rst_det_n pin after global placement, so that the station drives a short
+# wire into the pin, and is legalized there with the rest. Left to the
+# placer, its test bypass would be drawn toward the long nets of the reset
+# and test pins.
+proc row_at {y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y} { return $row }
+    }
+    return ""
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+for {set index 0} {$index < 4} {incr index} {
+    set strip [$block findInst u_strip$index]
+    set pin   [[$strip findITerm rst_det_n] getBBox]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_reset_station$index/*" [$inst getName]]} { lappend cells $inst }
+    }
+    if {![llength $cells]} {
+        error "place: no cell of u_reset_station$index in the netlist"
+    }
+    set y [expr {([$pin yMin] / $row_height - 2) * $row_height}]
+    set row [row_at $y]
+    if {$row eq ""} {
+        error "place: no row at [expr {$y / double($dbu)}] um below u_strip$index/rst_det_n"
+    }
+    set x [expr {([$pin xMin] / $site_width - 4) * $site_width}]
+    foreach inst [lsort -command {apply {{a b} {
+        expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
+    }}} $cells] {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+    }
+    puts "Reset station of u_strip$index: [llength $cells] cells moved below its rst_det_n pin"
+}
+
+# ----------------------------------------------------------------------------
+# Trim read registers
+# ----------------------------------------------------------------------------
+# A trim word read over AHB leaves the SRAM on the falling edge, so the path
+# into its read register has half a cycle, and the register then has a whole
+# cycle to reach u_registers at the east end. The placer put the registers
+# of u_trim_port0 midway, about 3 mm from their SRAM, and that half cycle
+# missed by up to 0.76 ns at global route (run 12). The read registers and
+# their clock gate move into the gap east of their table, halfway up it, so
+# that their inputs climb the gap from the dout0 pins on the table's south
+# edge and their outputs go on north into the middle band. Held in the
+# channel below the tables, their outputs ran east along it and overflowed
+# global routing below u_trim1 (runs 10 and 12).
+foreach {port table} {u_trim_port0 u_trim0 u_trim_port1 u_trim1} {
+    set macro [[$block findInst $table/u_macro] getBBox]
+    set gap_x0 [expr {[$macro xMax] + 2 * $site_width}]
+    set gap_x1 [expr {[$macro xMax] + round(58.0 * $dbu)}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match "$port/read_data*" [$inst getName]] || [string match "$port/u_read_gate/*" [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] < 33} {
+        error "place: [llength $cells] read register cells found in $port, 33 expected"
+    }
+    set x $gap_x0
+    set y [expr {(([$macro yMin] + [$macro yMax]) / 2 / $row_height - 8) * $row_height}]
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $gap_x1} {
+            set x $gap_x0
+            set y [expr {$y + $row_height}]
+        }
+        $inst setOrient [[row_at $y] getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + $width}]
+    }
+    puts "Trim read registers of $port: [llength $cells] cells moved east of $table"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/csc_top/scan_stitch.tcl
@@ -99,12 +186,36 @@ if {[string trim $setup_problems] ne ""} {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# One tie cell drove all of u_strip0's tied exchange inputs through a net
+# along the partition's west edge, at 4.0 ns of slew (run 9). Every tied pin
+# gets a tie cell of its own beside it.
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 2 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 $tie_library/sky130_fd_sc_hd__conb_1/HI
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port buffers and design repair
 # ----------------------------------------------------------------------------
-# Row inputs land on their partition's pin straight below the port, and the
-# partition buffers them inside. A top-level buffer there would be pushed
-# out of the partition's footprint and detour the wire, so those nets are
-# left alone.
+# Each row input gets a buf_2 in the north band, straight below its pin and
+# above the partition pin that it feeds. Other ports get a buf_4 from
+# buffer_ports. The port side of each row net is then left untouched by
+# every repair, so that no cell lands between the pin and its buffer.
+set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
+set band_y [expr {([[[$block findInst u_strip0] getBBox] yMax] + 3 * $row_height) / double($dbu)}]
+set row_buffers 0
+foreach net $row_nets {
+    set bterm [$block findBTerm [get_full_name $net]]
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_2 -location [list $pin_x $band_y] \
+        -buffer_name row_buffer_$row_buffers -net_name row_hop_$row_buffers
+    incr row_buffers
+}
+puts "Row buffers: $row_buffers"
+
 set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
 set_dont_touch $row_nets
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -151,7 +262,12 @@ foreach item [lsort -index 0 $exchange_nets] {
     incr repeater
 }
 
-repair_design -slew_margin 20 -cap_margin 20
+# Nets that run across the die get a repeater at least every 1,000 um. In
+# run 9 such nets reached up to 3.4 ns of slew once routed, and their antenna
+# repair hung up to 80 diodes on a single net.
+set_dont_touch $row_nets
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+unset_dont_touch $row_nets
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -52,6 +52,14 @@ set_global_routing_layer_adjustment met4 0.15
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# Repair at global route stopped on an edge whose usage had wrapped below
+# zero (GRT-0229, usage 65535, run 12), with the tree's non-default rules
+# on 134 clock nets, as the partition's stopped on GRT-0183. The clock nets are
+# routed with the default rule.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # The first pass keeps its congestion map for the record. The final judgement
 # reads the map of the last, incremental pass, which the router writes only
 # where congestion is left.
@@ -73,21 +81,25 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Timing at global route
+# Repair at global route
 # ----------------------------------------------------------------------------
-# The trim read data from u_trim0 leaves the SRAM half a cycle late and
-# reaches registers at the east end, so it is repaired again on the routed
-# wire lengths. The repair's new cells are routed incrementally, and the
-# row nets stay untouched as in the tree stage.
+# The diodes load their nets, and in run 9 the routed slew reached 4.0 ns
+# on nets that had passed before antenna repair. Slew and capacitance are
+# repaired again on the routed wire lengths, with the diodes in place. The
+# trim read data from u_trim0 leaves the SRAM half a cycle late and reaches
+# registers at the east end, so setup is repaired again too. The new cells
+# are routed incrementally, and the port side of each row net stays
+# untouched as in the earlier stages.
 estimate_parasitics -global_routing
 set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
 set_dont_touch $row_nets
 set congestion build/csc_top/reports/route_congestion.rpt
 file delete $congestion
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 global_connect
 unset_dont_touch $row_nets
 
