@@ -25,6 +25,7 @@ FORCE:
 include flow/csc_strip/flow.mk
 -include flow/csc_top/flow.mk
 -include checks/checks.mk
+include flow/common/handoff.mk
 
 # ============================================================================
 # Continuous integration
@@ -89,7 +90,8 @@ runs/csc_top_routed.png: $(TOP_DIR)/final.odb $(STRIP_DIR)/csc_strip.lef
 # Sign-off of both levels
 # ============================================================================
 # Rebuilds every level to GDS, runs signoff on the partition and then the
-# top, and the project's own checks on the final databases. It takes hours,
+# top, the hand-off views, the project's own checks on the final databases
+# and the bus plan from their flat timing. It takes hours,
 # so it stays outside CI. The partition's sign-off runs on its own cores
 # while the top is built. Every step runs, and the target fails at the end
 # if any of them failed.
@@ -105,33 +107,5 @@ signoff:
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k check-own CHECK_STRIP_ODB=$(STRIP_DIR)/final.odb CHECK_TOP_ODB=$(TOP_DIR)/final.odb || status=1; \
+	$(MAKE) bus-table || status=1; \
 	exit $$status
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-# The top's GDS holds the partition's. The netlist is both levels' final
-# netlists in one file, and each level has its own SPEF for every corner.
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_VIEWS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-.PHONY: handoff
-
-$(TOP_DIR)/csc_top_%.spef: $(TOP_DIR)/final.odb flow/common/extract.tcl
-	EXTRACT_ODB=$< EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
-	    $(TOP_OPENROAD) -log $(TOP_LOGS)/extract_$*.log flow/common/extract.tcl
-
-handoff: $(TOP_DIR)/final.gds $(STRIP_DIR)/final.odb $(TOP_DIR)/final.odb strip-abstract \
-         $(foreach view,$(HANDOFF_VIEWS),$(TOP_DIR)/csc_top_$(view).spef)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_DIR)/final.gds $(HANDOFF)/gds/csc_top.gds
-	cp $(STRIP_DIR)/final.gds $(HANDOFF)/gds/csc_strip.gds
-	cp $(STRIP_DIR)/csc_strip.lef $(HANDOFF)/lef/
-	cp $(foreach view,$(HANDOFF_VIEWS),$(STRIP_DIR)/csc_strip_$(view).lib) $(HANDOFF)/lib/
-	cat $(STRIP_DIR)/final.v $(TOP_DIR)/final.v >$(HANDOFF)/netlist/csc_top_flat.v
-	cp $(foreach view,$(HANDOFF_VIEWS),$(STRIP_DIR)/csc_strip_$(view).spef $(TOP_DIR)/csc_top_$(view).spef) $(HANDOFF)/spef/
-	mkdir -p $(HANDOFF)/sdc/csc_top $(HANDOFF)/sdc/csc_strip
-	cp constraints/csc_top/*.sdc $(HANDOFF)/sdc/csc_top/
-	cp constraints/csc_strip/*.sdc $(HANDOFF)/sdc/csc_strip/
-	ls -R $(HANDOFF)

@@ -1,0 +1,281 @@
+.. ============================================================================
+.. integration.rst
+.. Placing and connecting csc_top in the chip
+.. ============================================================================
+
+==============================
+Selenite-CSC integration notes
+==============================
+
+1. Design
+=========
+
+Selenite-CSC (``csc_top``) is a hard block of 6,600 x 1,100 um that sits
+under the 64 x 16 pixel matrix, with its long north edge facing the matrix.
+It holds four copies of the hardened strip partition ``csc_strip``, six
+512 x 32 SRAMs and its own logic, about 73,000 placed cells. It routes
+signals on met1 to met4 and uses met5 for its supply straps. The figures in
+this document are from run 9, which is not signed off. The misses that stand
+against it are listed in section 10.
+
+The behaviour at the ports is given in the Selenite-CSC interface
+specification, and the floorplan, clocking and budgets in the Selenite-CSC
+plan.
+
+2. Views
+========
+
+make handoff writes the views listed in the following table into one folder,
+with a MANIFEST that names each file's level, corner or mode and the check
+that covers it.
+
+================================  =========  ==================================  ===============================
+File                              Level      Corners or modes                    Check
+================================  =========  ==================================  ===============================
+gds/csc_top.gds                   csc_top    ..                                  signoff drc and lvs, pins
+                                                                                 against the LEF
+lef/csc_top.lef                   csc_top    ..                                  pins against the GDS
+lib/csc_top_CORNER.lib            csc_top    ss_100C_1v60, tt_025C_1v80,         port arcs against the routed
+                                             ff_n40C_1v95                        top
+spef/csc_top_CORNER.spef          csc_top    the same three                      read by the port arc check
+gds/csc_strip.gds                 csc_strip  ..                                  signoff drc and lvs
+lef/csc_strip.lef                 csc_strip  ..                                  read by the top's flow
+lib/csc_strip_CORNER.lib          csc_strip  the same three                      port arcs against the routed
+                                                                                 partition
+spef/csc_strip_CORNER.spef        csc_strip  the same three                      read by the port arc check
+netlist/csc_top_flat.v            both       ..                                  cell counts against the
+                                                                                 netlists of the flat check
+sdc/csc_top/MODE.sdc              csc_top    func, shift                         signoff timing, flat check
+sdc/csc_strip/MODE.sdc            csc_strip  func, shift                         signoff timing
+================================  =========  ==================================  ===============================
+
+Each Liberty view is written in a session with only its own corner loaded,
+without a driving cell on the clock ports and without the on-chip variation
+derates, which the chip applies itself. Scan enable is left free, so the
+scan arcs are in the view, and test_mode is held at 0. The SRAM has a
+typical view only, derated by 10% at every corner, so every figure of the
+top's Liberty views is an estimate.
+
+The hand-off check compares each view with the routed timing of its level,
+with the same port drivers (sky130_fd_sc_hd__buf_4) and loads (10 fF): input
+setup and hold of shutter, rdo_ready, hsel and hwdata[0] (top) or shutter,
+noise_floor[0] and west_pixel_in[0] (partition), and the clock-to-output of
+rdo_valid, rdo_data[0], hreadyout and hrdata[0] (top) or evt_valid,
+evt_energy[0] and east_pixel_out[0] (partition). The tolerance is derived in
+the Selenite-CSC plan, section 9.3. On run 9 the partition's views agree with
+its routed timing within 21 ps at every corner. The top's views differ by up
+to 71 ps (hwdata[0] setup at ss_100C_1v60, and 54 ps on the shutter's hold),
+so 16 of the top's 36 compared figures are over the tolerance and the check
+fails. Until that is resolved, the chip should time the block's ports from
+the flat netlist and SPEF rather than from the top's Liberty views.
+
+The flat netlist is the partition's and the top's routed netlists, as the
+flat timing check reads them, with the four partition instances expanded
+into their cells by Yosys. It contains the scan registers and the 16 lockup
+latches.
+
+3. Pins
+=======
+
+The signal pins, read from the top's LEF (run 9), are listed in the following
+table. Every signal pin is a rectangle on the die edge, 0.28 x 1.0 um on met2
+on the north edge and 0.8 x 0.3 um on met3 on the east edge. The west and
+south edges carry no signal pins. y is measured from the south edge and x
+from the west edge.
+
+=====  =====  ==========================================  ===============================
+Edge   Layer  Pins                                        Position (um)
+=====  =====  ==========================================  ===============================
+north  met2   row_pixels[511:0], row_strobe[3:0]          x 24.47 to 5,256.01, strip N's
+                                                          pins above u_stripN
+east   met3   rdo_data[63:0], rdo_valid, rdo_last,        y 564.59 to 654.35
+              rdo_ready
+east   met3   test_mode, scan_en, scan_out[8:0],          y 549.63 to 673.39, scan_in[8]
+              scan_in[7:0]                                at y 20.59
+east   met3   rst_ahb_n, shutter, rst_det_n, clk_ahb,     y 674.75 to 680.19
+              clk_det
+east   met3   hsel, haddr[12:0], htrans[1:0], hwrite,     y 714.19 to 831.15
+              hsize[2:0], hwdata[31:0], hready,
+              hrdata[31:0], hreadyout, hresp
+=====  =====  ==========================================  ===============================
+
+The row pins must be met by the matrix's column lines from the north. Each
+row pin feeds its own partition pin directly below it and has no buffer in
+the top, so the matrix's column driver drives the partition's input buffer
+through 2 um of met2.
+
+4. Clocks
+=========
+
+Both clocks enter at the east edge and must be driven there by the chip's
+clock distribution, beside the serializer and chip control. The insertion
+delay from each clock pin to the block's registers is listed in the
+following table, from the top's final clock report of run 9. The mean of
+clk_det counts the top's registers only. The flat timing check of run 9,
+which also counts the partitions' registers, gives a mean clk_det arrival of
+7.403 ns at ss_100C_1v60 and 2.781 ns at ff_n40C_1v95. The typical corner
+was not measured.
+
+=======  ============  ========  =========  ========  =====
+Clock    Corner        Min (ns)  Mean (ns)  Max (ns)  Sinks
+=======  ============  ========  =========  ========  =====
+clk_det  ss_100C_1v60  5.966     7.428      8.071     2,250
+clk_det  ff_n40C_1v95  2.451     2.947      3.173     2,250
+clk_ahb  ss_100C_1v60  1.370     1.980      2.127     86
+clk_ahb  ff_n40C_1v95  0.506     0.767      0.820     86
+=======  ============  ========  =========  ========  =====
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The chip must therefore drive clk_det and clk_ahb early by the
+mean insertion delay of its corner, so that the block's registers are
+clocked with the chip logic at the other end of each port. The chip may
+instead take the clock-to-output and setup arcs of the Liberty views, which
+include the insertion delay. The two clocks are asynchronous to each other.
+
+5. Resets
+=========
+
+rst_det_n and rst_ahb_n are asynchronous, active low and enter at the east
+edge. Each is synchronized inside the block, and its minimum length is
+given in the Selenite-CSC interface specification, section 8.3. The first
+row strobe after a detector reset must follow the rule of section 8.1 of the
+same specification, and it carries row 0, so the matrix's row sequencer must
+be reset by the same rst_det_n. The reset release stations beside each
+partition (u_reset_station0 to u_reset_station3) are being added to the
+detector reset tree, and that section states the timing that applies to
+them.
+
+The pins reach only the synchronizers and the test_mode bypass. In the
+functional mode each pin's wire from the east edge to its synchronizer is
+bounded to 5.5 ns, and in the shift mode the tester's reset reaches every
+detector-domain register within 20 ns.
+
+6. Power
+========
+
+The supplies VPWR and VGND enter through the backside TSV field, under the
+keep-out of section 7. The feed points are the ends of the met5 straps at
+the keep-out's east and west edges and the straps that pass above and below
+it, 46 for VPWR and 48 for VGND. Their coordinates are in the top's power
+configuration for sign-off, which the power grid stage writes.
+
+The top's grid is listed in the following table.
+
+=====  ========  ========  ========  ===========================================
+Layer  Width     Pitch     Offset    Extent
+=====  ========  ========  ========  ===========================================
+met5   3.2 um    27.2 um   6.8 um    whole die, horizontal, the LEF's power pins
+met4   1.6 um    27.14 um  13.57 um  vertical, over the top's own rows only
+met1   0.48 um   rows      ..        follow-pins
+=====  ========  ========  ========  ===========================================
+
+The LEF gives every met5 strap as a pin shape of its net (60 for VPWR and 62
+for VGND in run 9), besides the strap ends at the die edge. The chip can join
+its own grid to these straps, but the block is fed from the TSV field and
+needs no other connection.
+
+The block's static IR drop limit of 3% per rail is shared between its levels
+as 2.0% for the top and 1.0% for the partition, measured from the feed
+points. The whole limit is taken by the block, so the chip must hold the
+nominal supply at the feed points, and any drop in the TSVs and the carrier
+board is the chip's own. Run 9 measured 0.534% on VPWR and 0.443% on VGND for
+both levels together (0.526% for the top, 0.008% for the partition). These
+figures take 8 mW for each SRAM, so they are estimates.
+
+7. Keep-out and layers
+======================
+
+The TSV keep-out is a blockage through all layers at x 2,310 to 2,970 um and
+y 275 to 825 um. The LEF blocks met1 to met4 over the whole outline. On met5
+it blocks only the keep-out, and the power straps are pins, so the chip may
+route on met5 between the straps. No other layer is left free above the
+block. The chip must place nothing in the keep-out on any layer.
+
+8. Port budgets
+===============
+
+The top's port budgets are listed in the following table. They count from
+the mean clock arrival at the block's registers and are the time that the
+chip may use outside the block. The functional budgets of the row, shutter,
+readout and AHB-Lite ports are the specification's limits, and the scan and
+test budgets take the readout's.
+
+===========  ====  =========  ==========  ====================================
+Group        Dir   func (ns)  shift (ns)  Ports
+===========  ====  =========  ==========  ====================================
+row slices   in    6.1        4.4         row_pixels, row_strobe
+shutter      in    4.4        4.4         shutter
+readout in   in    4.4        4.4         rdo_ready
+readout out  out   4.4        4.4         rdo_data, rdo_valid, rdo_last
+AHB-Lite in  in    10.0       4.4         hsel, haddr, htrans, hwrite, hsize,
+                                          hwdata, hready
+AHB-Lite     out   10.0       4.4         hrdata, hreadyout, hresp
+out
+scan in      in    4.4        4.4         scan_en, scan_in[8:0]
+scan out     out   4.4        4.4         scan_out[8:0]
+test         in    4.4        4.4         test_mode
+===========  ====  =========  ==========  ====================================
+
+The block's inputs were closed with a sky130_fd_sc_hd__buf_4 driving each
+pin and its outputs with a 10 fF load. A stronger load or a weaker driver
+must be taken from the budget.
+
+9. Scan and test mode
+=====================
+
+Every register is a scan register. In the shift mode scan_en and test_mode
+are 1, and both clock pins carry the 25 MHz tester clock. test_mode passes
+both reset pins straight to the registers, past their synchronizers. In the
+functional mode scan_en and test_mode must be 0. The chains are listed in the
+following table (run 9).
+
+=====  =======  =======================  ================================
+Chain  Clock    Length                   Ports
+=====  =======  =======================  ================================
+0..7   clk_det  896, chains 3 and 7 897  scan_in[7:0], scan_out[7:0]
+8      clk_ahb  86                       scan_in[8], scan_out[8]
+=====  =======  =======================  ================================
+
+Chain k of 0 to 7 runs through the top's registers and chain k mod 2 of
+partition k / 2 (rounded down). A lockup latch is placed wherever a chain
+leaves a partition or a clock tree, 16 in all. The scan shift check of run 9
+shifted a walking 1 and a walking 0 through every chain without a mismatch.
+
+10. Open items
+==============
+
+The items that still stand against the block are listed in the following
+table, each with the run that measured it.
+
+============================  ============================================================  =====
+Item                          Figure                                                        Run
+============================  ============================================================  =====
+setup, func, ss_100C_1v60     -0.361 ns, the reset from the synchronizer into               run 9
+                              u_strip0/rst_det_n, 2 endpoints
+hold                          -0.017 ns, the readout write pointer into a readout           run 9
+                              entry's scan input, 3 endpoints
+flat timing                   setup -0.736 ns (reset into u_strip0), hold -0.017 ns         run 9
+clock slew                    496.9 ps against 150 ps at the typical corner at              run 9
+                              scan_lockup5_out/GATE_N, 20 of 2,336 pins
+slew                          2,330 pins over at ss_100C_1v60, worst 4.0 ns at              run 9
+                              u_strip0/west_pixel_in[0] (tie cell) and antenna diodes
+capacitance                   71 pins over at ss_100C_1v60, worst 293.1 fF against          run 9
+                              198.7 fF at u_hist3/place6636/X
+row port buffers              the 516 row ports drive their partition pins with no          run 9
+                              top buffer
+parasitics                    the 516 row nets have no wire                                 run 9
+antenna                       1 net (u_ahb/net7523, met1), ratio 5,066 against 4,513        run 9
+DRC                           ct.1_b, ct.4 and m1.4 at the keep-out's mcon obstruction,     run 9
+                              and poly.2 in a2111oi_0 where two cell copies merged
+LVS                           the partition's cell in the top GDS differs from its own      run 9
+                              GDS
+partition                     one net's slew (1.547 ns against 1.492 ns) and                run 9
+                              capacitance (42.35 fF against 40.29 fF)
+scan inputs                   the 8 partition scan inputs are tied low in the RTL and       run 9
+                              joined by the stitch, which equivalence and the RTL
+                              check of the macros flag
+============================  ============================================================  =====
+
+The reset into u_strip0 and the partition's reset budget are the subject of
+the reset release stations of section 5. The row nets' wire and the DRC and
+LVS items have fixes in the flow that have not yet run.
