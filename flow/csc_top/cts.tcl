@@ -346,7 +346,9 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 # where sign-off allows 150 (run 9, lockup latches among them). Sinks more
 # than 200 um from their driver move to a clkbuf_8 of their own at the
 # centroid of their 200 um tile, fed from the same net. The trunk and the
-# partition taps keep their loads.
+# partition taps keep their loads. Only clock nets count: repair turns some
+# data buffers into clkbuf cells, and run 12 split the scan_in[0] net so,
+# which added 0.54 ns to a data path.
 set reach_limit [expr {200.0 * $dbu}]
 set far_buffers 0
 foreach driver [$block getInsts] {
@@ -354,7 +356,7 @@ foreach driver [$block getInsts] {
     if {![string match *clkbuf* [[$driver getMaster] getName]]} continue
     if {[regexp {^clk_det_(trunk|local)_} $name] || [string match clk_det_u_strip* $name]} continue
     set net [[$driver findITerm X] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     lassign [$driver getLocation] driver_x driver_y
     set tiles {}
     foreach iterm [$net getITerms] {

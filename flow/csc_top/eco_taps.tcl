@@ -55,16 +55,16 @@ puts $tap_report "before\n[tap_table]"
 # ----------------------------------------------------------------------------
 # Each pass moves every partition more than 0.1 ns off at the slow corner
 # by one step: a late one loses the last delay cell of its tap, an early
-# one gains a clkbuf_2, or a clkdlybuf4s50 when it is more than 0.45 ns
-# early.
-for {set pass 0} {$pass < 12} {incr pass} {
+# one gains a clkbuf_2 (about 0.2 ns). A clkdlybuf4s50 of about 0.8 ns
+# overshot a partition 0.64 ns early by 0.16 ns (run 12).
+for {set pass 0} {$pass < 16} {incr pass} {
     set changed 0
     foreach strip {u_strip0 u_strip1 u_strip2 u_strip3} {
         set offset [tap_offset $strip ss_100C_1v60]
         set tap clk_det_${strip}_buffer
         if {$offset > 0.10} {
             set delays [lsort -dictionary [lmap inst [$tap_block getInsts] {
-                if {![string match "clk_det_${strip}_delay_*" [$inst getName]]} continue
+                if {![regexp "^clk_det_${strip}_(eco_)?delay_" [$inst getName]]} continue
                 $inst getName
             }]]
             if {![llength $delays]} {
@@ -74,7 +74,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
             remove_buffers [lindex $delays end]
             puts "eco taps: $strip [format %+.3f $offset] ns, removed [lindex $delays end]"
         } elseif {$offset < -0.10} {
-            set cell [expr {$offset < -0.45 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+            set cell sky130_fd_sc_hd__clkbuf_2
             lassign [[$tap_block findInst $tap] getLocation] x y
             insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
                 -location [list [expr {$x / double($tap_dbu) - 4 * ($pass + 1)}] [expr {$y / double($tap_dbu)}]] \

@@ -216,8 +216,13 @@ foreach net $row_nets {
 }
 puts "Row buffers: $row_buffers"
 
+# test_mode is held at 0 by case analysis, and buffer_ports and repair
+# skip such a net. It now reaches the four partitions' reset stations across
+# the die, and unbuffered it had 5.3 ns of slew (run 12), so the case is
+# released while ports and nets are repaired.
 set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
 set_dont_touch $row_nets
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 unset_dont_touch $row_nets
 
@@ -268,6 +273,7 @@ foreach item [lsort -index 0 $exchange_nets] {
 set_dont_touch $row_nets
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 unset_dont_touch $row_nets
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Detailed placement
