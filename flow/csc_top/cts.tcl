@@ -348,7 +348,9 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 # centroid of their 200 um tile, fed from the same net. The trunk and the
 # partition taps keep their loads. Only clock nets count: repair turns some
 # data buffers into clkbuf cells, and run 12 split the scan_in[0] net so,
-# which added 0.54 ns to a data path.
+# which added 0.54 ns to a data path. On a branch net, which also drives
+# clock buffers, every sink moves, however near: the branch's long wires to
+# those buffers gave such sinks up to 309 ps at the typical corner (run 12).
 set reach_limit [expr {200.0 * $dbu}]
 set far_buffers 0
 foreach driver [$block getInsts] {
@@ -358,13 +360,17 @@ foreach driver [$block getInsts] {
     set net [[$driver findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
     lassign [$driver getLocation] driver_x driver_y
+    set reach $reach_limit
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} { set reach 0 }
+    }
     set tiles {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock] || [string match *clkbuf* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach_limit} continue
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
         dict lappend tiles [list [expr {int($x / $reach_limit)}] [expr {int($y / $reach_limit)}]] $iterm
     }
     dict for {tile members} $tiles {
@@ -585,6 +591,70 @@ dict for {name group} $groups {
 }
 close $balance_report
 puts [read [open build/csc_top/reports/cts_balance.txt]]
+
+# ----------------------------------------------------------------------------
+# clk_ahb leaves
+# ----------------------------------------------------------------------------
+# The tree builder balances clk_ahb's gated and free branches coarsely: the
+# address gate's registers came 0.8 ns before the mean and the data gate's
+# 0.5 ns after it, past sign-off's port skew bar of 0.667 ns (run 12). Each
+# leaf buffer that drives clk_ahb registers gets delay ahead of it until its
+# registers reach the latest leaf at the slow corner.
+proc register_leaves {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+            set found [concat $found [register_leaves [[$inst findITerm GCLK] getNet]]]
+        } elseif {[string match *clkbuf* $master]} {
+            set output [[$inst findITerm X] getNet]
+            set registers {}
+            foreach load [$output getITerms] {
+                set load_master [[[$load getInst] getMaster] getName]
+                if {[$load isOutputSignal] || [string match *clkbuf* $load_master] || [string match *dlclkp* $load_master]} continue
+                lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+            if {[llength $registers]} { lappend found [list [$inst getName] $registers] }
+            set found [concat $found [register_leaves $output]]
+        }
+    }
+    return $found
+}
+
+set ahb_leaves [register_leaves $ahb_net]
+set ahb_target 0.0
+foreach leaf $ahb_leaves {
+    set ahb_target [expr {max($ahb_target, [mean_arrival [lindex $leaf 1] clk_ahb ss_100C_1v60])}]
+}
+set ahb_added {}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set inserted 0
+    foreach leaf $ahb_leaves {
+        lassign $leaf name pins
+        set short [expr {$ahb_target - [mean_arrival $pins clk_ahb ss_100C_1v60]}]
+        if {$short > 0.45} {
+            set cell sky130_fd_sc_hd__clkdlybuf4s50_1
+        } elseif {$short > 0.07} {
+            set cell sky130_fd_sc_hd__clkbuf_2
+        } else {
+            continue
+        }
+        lassign [[$block findInst $name] getLocation] x y
+        dict incr ahb_added $name
+        set step  [dict get $ahb_added $name]
+        set label [string map {/ _ \\ {} [ {} ] {}} $name]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
+            -location [list [expr {$x / double($dbu) - 3 * $step}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${label}_delay_$step -net_name ${label}_delay
+        incr inserted
+    }
+    if {!$inserted} break
+    update_arrivals
+}
+puts [format "clk_ahb leaves: %d, target %.3f ns at ss_100C_1v60, delay cells %d" \
+    [llength $ahb_leaves] $ahb_target [tcl::mathop::+ 0 {*}[dict values $ahb_added]]]
 
 # ----------------------------------------------------------------------------
 # Legalization of the tree
