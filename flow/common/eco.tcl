@@ -162,12 +162,18 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
-# Every other cell is locked, so that only the edited ones move
+# Every other cell is locked, so that only the edited ones move. Tie cells
+# stay free too: the legalizer keeps their padding only where it may move
+# them, and a new cell beside a locked one failed the padding check (run 14).
+# A tie cell that moves counts as edited.
 set edited {}
+set padded {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend edited $name
+    } elseif {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        lappend padded $name
     } else {
         $inst setPlacementStatus LOCKED
     }
@@ -178,6 +184,9 @@ detailed_placement
 dict for {name status} $statuses {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+}
+foreach name $padded {
+    if {[dict get $places $name] ne [[$block findInst $name] getLocation]} { lappend edited $name }
 }
 check_placement -verbose
 
