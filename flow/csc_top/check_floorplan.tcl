@@ -387,16 +387,25 @@ foreach bterm [$block getBTerms] {
     if {$side ne "north"} continue
     lassign [box_um $block [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
     set centre [expr {($x0 + $x1) / 2}]
+    # The pin reaches its partition pin through the row buffer in the north
+    # band, and through hold buffers after the tree.
     set matched 0
     set net [$bterm getNet]
-    if {$net ne "NULL"} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} continue
-            set found [$iterm getBBox]
-            set inner [expr {([$found xMin] + [$found xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-            if {abs($inner - $centre) < 0.01} { set matched 1 }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set found [$iterm getBBox]
+                set inner [expr {([$found xMin] + [$found xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+                if {abs($inner - $centre) < 0.01} { set matched 1 }
+            } elseif {[string match *buf* [[$inst getMaster] getName]] && [$inst findITerm X] ne "NULL"} {
+                set next [[$inst findITerm X] getNet]
+            }
         }
+        set net $next
     }
+    set net [$bterm getNet]
     if {!$matched} { lappend skewed $name }
     if {$net ne "NULL" && [llength [$net getITerms]] != 1} { lappend shared $name }
 }
