@@ -87,7 +87,9 @@ global_connect
 # on nets that had passed before antenna repair. Slew and capacitance are
 # repaired again on the routed wire lengths, with the diodes in place. With
 # 20% slew margin, 38 pins of long diode-laden nets still missed after
-# detailed routing and the ECO stage (run 14), so slew keeps 50%. The
+# detailed routing and the ECO stage (run 14a). 50% strung repeaters on scan
+# chain 0's return to its port instead, and missed setup there by 0.200 ns
+# at global route (run 14c), so 20% stays. The
 # trim read data from u_trim0 leaves the SRAM half a cycle late and reaches
 # registers at the east end, so setup is repaired again too. The new cells
 # are routed incrementally, and the port side of each row net stays
@@ -98,7 +100,7 @@ set_dont_touch $row_nets
 set congestion build/csc_top/reports/route_congestion.rpt
 file delete $congestion
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
