@@ -89,11 +89,9 @@ global_connect
 # 20% slew margin, 38 pins of long diode-laden nets still missed after
 # detailed routing and the ECO stage (run 14a). 50% strung repeaters on scan
 # chain 0's return to its port instead, and missed setup there by 0.200 ns
-# at global route (run 14c), so 20% stays. The
-# trim read data from u_trim0 leaves the SRAM half a cycle late and reaches
-# registers at the east end, so setup is repaired again too. The new cells
-# are routed incrementally, and the port side of each row net stays
-# untouched as in the earlier stages.
+# at global route (run 14c), so 20% stays. Setup is repaired again on the
+# same wires. The new cells are routed incrementally, and the port side of
+# each row net stays untouched as in the earlier stages.
 estimate_parasitics -global_routing
 set row_nets [get_nets {row_pixels[*] row_strobe[*]}]
 set_dont_touch $row_nets
