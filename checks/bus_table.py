@@ -52,7 +52,7 @@ BUSES = [
                   r"u_frame/open_captured", r"u_frame/masked_captured"],
          ends=[r"u_strip\d/shutter"], flat="shutter"),
     dict(name="detector reset tree",
-         members=[r"u_reset_station\d(/|$)"],
+         members=[r"u_reset_station\d/(stage|_\d+_)"],
          ends=[r"u_strip\d/rst_det_n"], forward=False, flat="detector reset tree"),
     dict(name="configuration bus",
          members=[r"u_east_config/", r"u_west_config/"], flat="configuration bus"),

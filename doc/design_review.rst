@@ -306,7 +306,9 @@ dead-time slot from strip 3's strobe output".
      - test=resets, test=resets_alone, test=resets_minimum on the RTL;
        check-targets (reset station of each partition); flat timing and top
        sign-off on the routed top
-     - pass on the RTL (12 of 12 runs); routed top in run 12
+     - pass on the RTL (12 of 12 runs) and on the top's netlists (run 14a,
+       24 of 24 gate-level runs); top sign-off met setup at every corner
+       (run 14a)
    * - SR-16
      - Sign-off's comparison of the RTL and the final netlist (equiv and
        rtl) failed on the 8 partition scan inputs, which the RTL ties to the
@@ -329,3 +331,91 @@ dead-time slot from strip 3's strobe output".
        at placement.
      - signoff at the partition, recorded
      - pass (run 11, SIGNOFF PASS, setup +0.310 ns, hold +0.054 ns)
+   * - SR-18
+     - The top balanced each partition's clock pin on the latest register
+       of its view (max_clock_tree_path) and on placement estimates of the
+       trunk, which read the long wires slower than extraction. The west
+       pair's port registers came 0.64 to 0.70 ns early at the slow corner
+       (flat timing, run 9; ECO stage, run 12). Each trunk station also drove
+       its taps and delay cells directly, at 0.5 ns of slew, and every
+       group at the east end waited for the west end through delay cells of
+       its own, so the mean latency was 8.05 ns and the 5% derate counted
+       all of it between neighbouring groups.
+     - moderate
+     - Partition taps from the mean latency of the partition's port
+       registers, set again by the ECO stage on extracted arrivals; a local
+       buffer at each trunk station, with the delay that all its groups need
+       shared ahead of it (plan, section 8.1).
+     - the ECO stage's tap report; check-flat's port register offsets
+     - tap target 7.35 ns against 7.88 (run 12); every partition's port
+       registers within 0.045 ns of the top's at both corners after the ECO
+       stage (run 14a)
+   * - SR-19
+     - The 516 row ports drove their partition pins with no top-level buffer
+       (sign-off port_buffers, run 9).
+     - minor
+     - A band of six cell rows under the north edge holds a buf_2 for every
+       row port straight below its pin; the port side of each row net is left
+       untouched by every repair (plan, section 6.1).
+     - signoff electrical port_buffers and parasitics at the top
+     - pass (runs 12 and 14a)
+   * - SR-20
+     - Clock slew at the typical corner reached 497 ps at a lockup latch
+       and over 150 ps at 20 pins, all sinks that the tree builder hung far
+       from their buffer or on branch nets (run 9). clk_ahb's address and data
+       gates came 0.8 ns before and 0.5 ns after its mean (port skew, run 12).
+     - moderate
+     - Far sinks, and every sink on a branch net, move to a clkbuf_8 of
+       their own; clk_ahb's leaves are balanced to the latest (plan, section
+       8.1).
+     - signoff clocks at the top
+     - 3 pins over and clk_ahb at 0.816 ns in run 14a, whose tree stage
+       predates the fix; the fix is in run 14b, not yet signed off
+   * - SR-21
+     - 2,330 slew and 71 capacitance pins over at the slow corner: one tie
+       cell drove u_strip0's tied exchange inputs at 4.0 ns, and long nets
+       and their antenna diodes were left at up to 3.4 ns (run 9). With the
+       reset stations, test_mode, which case analysis holds at 0 and which
+       buffer_ports and repair skip, crossed the die unbuffered at 5.3 ns
+       (run 12).
+     - moderate
+     - A tie cell for every tied pin; repeaters every 1,000 um at placement
+       and the tree; repair on global-route parasitics after the diodes;
+       test_mode buffered with its case released during repair; the ECO
+       stage on the extracted wires.
+     - signoff electrical at the top
+     - capacitance and port buffers pass; test_mode fixed; 38 slew pins on
+       long nets with diodes remain (run 14a)
+   * - SR-22
+     - Hold missed by 0.017 ns on 3 endpoints of the readout (run 9).
+     - minor
+     - Hold repair at the fast corner in the ECO stage.
+     - signoff slack at the top
+     - pass (runs 12 and 14a)
+   * - SR-23
+     - The top's GDS broke ct.1_b, ct.4 and m1.4 at the keep-out's mcon
+       obstruction and poly.2 in a2111oi_0, and the partition's cell
+       differed from its own GDS, where the platform's and the kit's cell
+       copies merged (run 9).
+     - moderate
+     - Keep-out obstructions on routing layers only; the top's stream takes
+       the kit's cell GDS.
+     - signoff drc and lvs at the top
+     - pass (run 12)
+   * - SR-24
+     - One net into u_ahb broke the antenna rule on met1 after five rounds
+       (ratio 5,066 against 4,513, run 9).
+     - minor
+     - Repeaters on long nets and the ECO stage's antenna rounds.
+     - signoff antenna at the top
+     - pass (runs 12 and 14a)
+   * - SR-25
+     - The trim word read over AHB leaves u_trim0 on the falling edge, and
+       the placer put its read registers about 3 mm away, midway to
+       u_registers: the half cycle missed by 0.76 ns at global route (run 12).
+     - moderate
+     - The read registers and their clock gate stand halfway up the gap
+       east of their table (plan, section 9.2, trim bus).
+     - global route and signoff slack at the top
+     - +0.365 ns at global route (run 12); top sign-off met setup (run
+       14a)

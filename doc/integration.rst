@@ -245,37 +245,24 @@ shifted a walking 1 and a walking 0 through every chain without a mismatch.
 ==============
 
 The items that still stand against the block are listed in the following
-table, each with the run that measured it.
+table, each with the run that measured it. Run 9's other misses (setup into
+u_strip0, hold, capacitance, row port buffers, row net parasitics, antenna,
+DRC, LVS, the partition's one net and the scan inputs) are closed in runs
+11, 12 and 14a.
 
-============================  ============================================================  =====
+============================  ============================================================  =======
 Item                          Figure                                                        Run
-============================  ============================================================  =====
-setup, func, ss_100C_1v60     -0.361 ns, the reset from the synchronizer into               run 9
-                              u_strip0/rst_det_n, 2 endpoints
-hold                          -0.017 ns, the readout write pointer into a readout           run 9
-                              entry's scan input, 3 endpoints
-flat timing                   setup -0.736 ns (reset into u_strip0), hold -0.017 ns         run 9
-clock slew                    496.9 ps against 150 ps at the typical corner at              run 9
-                              scan_lockup5_out/GATE_N, 20 of 2,336 pins
-slew                          2,330 pins over at ss_100C_1v60, worst 4.0 ns at              run 9
-                              u_strip0/west_pixel_in[0] (tie cell) and antenna diodes
-capacitance                   71 pins over at ss_100C_1v60, worst 293.1 fF against          run 9
-                              198.7 fF at u_hist3/place6636/X
-row port buffers              the 516 row ports drive their partition pins with no          run 9
-                              top buffer
-parasitics                    the 516 row nets have no wire                                 run 9
-antenna                       1 net (u_ahb/net7523, met1), ratio 5,066 against 4,513        run 9
-DRC                           ct.1_b, ct.4 and m1.4 at the keep-out's mcon obstruction,     run 9
-                              and poly.2 in a2111oi_0 where two cell copies merged
-LVS                           the partition's cell in the top GDS differs from its own      run 9
-                              GDS
-partition                     one net's slew (1.547 ns against 1.492 ns) and                run 9
-                              capacitance (42.35 fF against 40.29 fF)
-scan inputs                   the 8 partition scan inputs are tied low in the RTL and       run 9
-                              joined by the stitch, which equivalence and the RTL
-                              check of the macros flag
-============================  ============================================================  =====
+============================  ============================================================  =======
+clock slew                    310.3 ps against 150 ps at the typical corner at three        run 14a
+                              sinks on branch nets of the tree
+clk_ahb port skew             0.816 ns against 0.667 ns, the address gate's registers       run 14a
+slew                          38 pins over at ss_100C_1v60, worst 2.29 ns at                run 14a
+                              u_trim1/u_macro/din0[17], long nets with antenna diodes
+flat clock offset             u_rebin1/valid6 0.950 ns from the flat mean clk_det           run 14a
+                              arrival against 0.300 ns; flat setup +0.180 ns and hold
+                              +0.031 ns are met
+top Liberty views             up to 71 ps from the routed top at the port arcs              run 9
+============================  ============================================================  =======
 
-The reset into u_strip0 and the partition's reset budget are the subject of
-the reset release stations of section 5. The row nets' wire and the DRC and
-LVS items have fixes in the flow that have not yet run.
+The tree stage's fix for the clock slew and the clk_ahb skew is in the flow
+(run 14b) and has not yet been signed off.

@@ -44,6 +44,14 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 9b     0bb6224   csc_top    global route  +0.031    0.000   -0.027    0            not run  not recorded / 6600 x 1100
 9c     0bb6224   csc_top    final         -0.361    -0.690  -0.017    0            9        170,136 / 6600 x 1100
 10     3b547f8   csc_top    global route  -0.169    -0.381  +0.019    0            not run  stopped at global route
+11     ad4e28e   csc_strip  final (ECO)   +0.310    0.000   +0.054    0            0        98,489 / 1100.28 x 168.64
+12a-e  7e523f5   csc_top    global route  various   n/a     n/a       see record   not run  see run12_top_closure.rst
+12f    7e523f5   csc_top    clock tree    +0.212    0.000   +0.049    not run      not run  not recorded / 6600 x 1100
+12f    7e523f5   csc_top    global route  +0.071    0.000   -0.112    0            not run  not recorded / 6600 x 1100
+12f    7e523f5   csc_top    final         -0.392    -0.392  +0.025    0            0        192,064 / 6600 x 1100
+13     332bf72   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
+14a    118b745   csc_top    clock tree    +0.446    0.000   +0.049    not run      not run  not recorded / 6600 x 1100
+14a    118b745   csc_top    global route  +0.044    0.000   -0.185    0            not run  not recorded / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -67,7 +75,14 @@ built the top on run 7's routed abstract, and its final row is sign-off's
 (TNS is the sum over the failing setup endpoints). Run 9 is make signoff
 from a clean checkout, and its partition row is the sign-off run on its
 database with the reset budget of commit 2dd0e7f. Run 10's row is its
-second attempt, stopped by the stage's own bound.
+second attempt, stopped by the stage's own bound. Run 11 is the ECO stage
+on run 9's routed partition, and its row is sign-off's. Run 12 built the top
+from the RTL with the reset stations and the flow as it was being changed
+(commit 7e523f5 holds the flow of its attempt 12f), on run 11's partition
+views; its final row is sign-off's. Run 13 is make signoff from a clean
+checkout, stopped by hand in the top's placement, and its row is the
+partition's sign-off. Run 14 built the top again with run 12's misses fixed
+(14a at commit 118b745, with the ECO stage of commit 9d23b92).
 
 2. Records
 ==========
@@ -92,7 +107,14 @@ second attempt, stopped by the stage's own bound.
   sign-off, the hand-off views and the own checks.
 - run10_top_trials.rst: fixes for the top tried in the working tree, none
   past global route.
-- signoff.csv: the figures of the partition's sign-off run of run 9 on its
-  own database, written by signoff run --record.
+- run11_strip_eco.rst: the ECO stage on the routed partition and the cause
+  of DRT-1010.
+- run12_top_closure.rst: the top's closure changes, the faults met on the
+  way to GDS, and the first sign-off with the reset stations.
+- run13_clean_partition.rst: make signoff from a clean checkout, partition
+  part.
+- run14_top_closure.rst: the top with run 12's misses fixed.
+- signoff.csv: the figures of the partition's sign-off run on run 11's
+  database, written by signoff run --record.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.
