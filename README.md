@@ -9,14 +9,20 @@ against four thresholds and counts it in one of six 512 x 32 SRAMs, and reads
 the histograms out on a 64-bit stream at the end of each frame. Trims and
 thresholds are written over a 32-bit AHB-Lite slave.
 
-![csc_top routed, run 9](runs/csc_top_routed.png)
+![csc_top routed, run 14a](runs/csc_top_routed.png)
 
-The design is not signed off. make signoff has run once from a clean
-checkout (run 9, commit 0bb6224): both levels were built to GDS and signed
-off whole. The partition then gave SIGNOFF OPEN on run 9's database with
-only one net's slew and capacitance open (run 9, recorded in
-runs/signoff.csv). The top failed sign-off on the misses listed in
-signoff/pending. The RTL is frozen at commit 38a6b42.
+The design is not signed off. The partition is: SIGNOFF PASS on its ECO
+database (run 11, recorded in runs/signoff.csv) and again from a clean
+checkout (run 13). The top's last whole sign-off (run 14a) met setup and
+hold at every corner and passed DRC, LVS, antenna, parasitics, the
+functional comparison with the RTL and every gate-level bench run, and it
+missed clock slew at three sinks, clk_ahb's port skew, and slew at 38 pins
+of long nets with antenna diodes. Each miss is in signoff/pending with its
+cause. make signoff has not yet run from a clean checkout at the current
+commit: run 13 built the partition from a clean checkout and was stopped in
+the top's placement. The RTL was frozen at commit 38a6b42 and changed once
+since, for the detector reset stations (commit 4aa6b3b), on flat timing's
+evidence.
 
 ## Targets
 
@@ -28,45 +34,50 @@ every path through it is an estimate. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.020 ns | run 9 |
-| csc_strip hold, routed | >= 0 | +0.054 ns | run 9 |
-| csc_top setup, ss_100C_1v60, routed | >= 0 | -0.361 ns (reset into u_strip0, 2 endpoints) | run 9 |
-| csc_top hold, ff_n40C_1v95, routed | >= 0 | -0.017 ns (3 endpoints) | run 9 |
-| Flat timing, both levels, extracted | met | setup -0.736 ns, hold -0.017 ns | run 9 |
+| csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.310 ns (run 11), +0.117 ns (run 13) | runs 11, 13 |
+| csc_strip hold, routed | >= 0 | +0.054 ns (run 11), +0.057 ns (run 13) | runs 11, 13 |
+| csc_top setup, every corner and mode, routed | >= 0 | +0.180 ns (func, ss_100C_1v60) | run 14a |
+| csc_top hold, every corner and mode, routed | >= 0 | +0.031 ns (ff_n40C_1v95) | run 14a |
+| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 310.3 ps at 3 of 2,341 sinks | run 14a |
+| csc_top port skew | at most 0.300 ns (clk_det), 0.667 ns (clk_ahb) | clk_det met, clk_ahb 0.816 ns | run 14a |
+| csc_top slew, ss_100C_1v60 | at most 1.5 ns | 2.29 ns, 38 pins | run 14a |
+| Flat timing, both levels, extracted | met, port registers within 0.300 ns of the mean clock | setup +0.180 ns, hold +0.031 ns; u_rebin1/valid6 0.950 ns from the mean | check-flat, run 14a |
 | Lone-event latency | at most 14 cycles, equal in all strips | 13 (rows 0 to 14), 14 (row 15), equal in all strips | test=latency, test=workload |
 | Shutter latency | within 4 cycles, all strips in one cycle | 4, four chains of their own | test=shutter, check-targets |
 | Throughput | 1 event per strip per cycle | 1.000 | test=workload |
 | Readout | one beat per cycle with rdo_ready high | 1,024 cycles for 1,024 beats | test=workload, test=readout |
-| Partition utilization | 50% starting | 49.3% floorplan, 59% routed | check-targets, run 9 |
+| Resets | each alone, at minimum length, in each cycle of a bridge transfer | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs of the top | test=resets_alone, test=resets_minimum, run 14a |
+| Partition utilization | 50% starting | 49.3% floorplan, 59% routed | check-targets, run 13 |
 | Channels between partitions | at most 40 um | 39.56 um | check-targets |
 | TSV keep-out | 5% of the outline, 40% from the west end | 660 x 550 um at x 2,310, all routing layers | check-targets |
-| Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 9 |
-| Top's own logic | planned 9,000 cells | 11,855 cells synthesized | run 9 |
+| Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 13 |
+| Top's own logic | planned 9,000 cells | 11,885 cells synthesized | run 14a |
 | Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | doc/plan.rst, section 6.2 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | 0.534% VPWR, 0.443% VGND for both levels (top 0.526%, partition 0.008%) | run 9 |
-| Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | run 9 |
-| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | run 9 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.511% on its worst rail, partition 0.008% | runs 14a, 13 |
+| Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | run 14a, run 13 |
+| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | run 14a, run 13 |
 
 ## Status
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the design
 review table (doc/design_review.rst), the reference model, the full-size
-RTL of both levels, frozen at commit 38a6b42, the testbench with ten runs
-that pass on the RTL and on both levels' netlists from random starts,
-coverage and mutants in CI, constraints by mode, and both levels built from
-RTL to GDS by make signoff from a clean checkout (run 9). The partition's
-sign-off is OPEN on one net (signoff/pending). The hand-off views are
-written by make handoff.
+RTL of both levels, the testbench with twelve runs that pass on the RTL and
+on both levels' netlists from random starts, coverage and mutants in CI,
+constraints by mode, the partition's sign-off (runs 11 and 13), the ECO
+stage on the routed database of both levels (runs 11 and 14), the hand-off
+views with their manifest and check (make handoff), the bus plan's measured
+table (make bus-table) and the integration notes (doc/integration.rst).
 
-Open: the top's misses in signoff/pending (the reset into u_strip0, hold on
-the routed tree, clock slew at the typical corner on the lockup latches and
-a few leaves, the slew of antenna diodes and of the tied exchange inputs of
-u_strip0, the row nets' port buffers, one antenna net, and the DRC and LVS
-items of run 9's GDS); flat timing at zero slack; the bus plan's slacks on
-the final layout. Run 10 tried fixes for the reset and the clocks and was
-stopped at global route (runs/run10_top_trials.rst). The figures come from
-runs 8 and 9 at commits 69277c1 and 0bb6224, and the bench figures from the
-RTL at commit 38a6b42.
+Open: the top's misses in signoff/pending (clock slew at three branch sinks
+and clk_ahb's port skew, both fixed in the tree stage and not yet signed
+off; slew at 38 pins of long nets with diodes; the levels and record
+items, which follow once the rest passes); flat timing's clock offset at
+one port register of u_rebin1 (0.950 ns against 0.300, run 14a); make
+signoff from a clean checkout at one commit; the top's Liberty views, which differ from the
+routed top by up to 71 ps at the port arcs (run 9's views, the hand-off
+check's own finding, cause not found). The figures come from runs 11, 13
+and 14a at commits ad4e28e, 332bf72 and 118b745 (ECO stage at 9d23b92), and
+the bench figures from the RTL at commit 4aa6b3b.
 
 ## Tools
 
@@ -83,7 +94,8 @@ The project needs these tools, as installed on the build machine:
     .ci/run
 
 This installs the Debian packages that a minimal image can lack and runs
-`make ci` (with the partition's abstract from its placed database): signoff's lock, design, bench, coverage and mutants at both
+`make ci` (with the partition's abstract from its placed database):
+signoff's lock, design, bench (twelve runs), coverage and mutants at both
 levels, csc_strip through placement and its abstract, csc_top through
 placement, the floorplan and scan check of both levels, and `signoff run
 --early` on each placed database.
@@ -94,11 +106,12 @@ placement, the floorplan and scan check of both levels, and `signoff run
 |---|---|
 | `make strip-place`, `make strip-abstract` | csc_strip synthesized, floorplanned, placed, and its LEF and Liberty views |
 | `make top-place`, `make top-check` | csc_top placed with the partition's abstract, and the floorplan check |
-| `make strip-route`, `make strip-final` | csc_strip clock tree, routing, fill, final database and GDS |
-| `make top-final` | csc_top clock tree, routing, fill, final database and GDS |
+| `make strip-route`, `make strip-final` | csc_strip clock tree, routing, the ECO stage, fill, final database and GDS |
+| `make top-final` | csc_top clock tree, routing, the ECO stage, fill, final database and GDS |
 | `make check-own` | scan shift, four-state reset, flat timing and targets checks |
-| `make signoff` | every level to GDS, signoff on both levels, the hand-off views and the own checks (hours) |
-| `make handoff` | GDS, LEF, Liberty, the netlist of both levels, SPEF for every corner and the SDC, under build/handoff |
+| `make signoff` | every level to GDS, signoff on both levels, the hand-off views, the own checks and the bus table (hours) |
+| `make handoff` | the hand-off views of both levels under build/handoff, with a MANIFEST and the hand-off check |
+| `make bus-table` | the bus plan of doc/plan.rst, section 9.2, from the final databases and the flat timing logs |
 | `make pictures` | the layout pictures under runs/ |
 | `tb/run.sh` | every bench run on the RTL with Verilator |
 
