@@ -127,6 +127,28 @@ for {set index 0} {$index < 4} {incr index} {
         set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
     }
     puts "Reset station of u_strip$index: [llength $cells] cells moved below its rst_det_n pin"
+
+    # Timing-driven placement buffers the station's output where the
+    # station first stood. Left in, those buffers took u_strip0's reset from
+    # its station 2.3 mm east and back (run 14a).
+    set detour {}
+    set net [[$strip findITerm rst_det_n] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [string match "u_reset_station$index/*" [$driver getName]]} break
+        if {![string match *buf* [[$driver getMaster] getName]]} {
+            error "place: u_strip$index/rst_det_n is driven by [$driver getName], not by its station"
+        }
+        lappend detour [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $detour]} {
+        remove_buffers {*}$detour
+        puts "Reset station of u_strip$index: [llength $detour] placement buffers removed from its output"
+    }
 }
 
 # ----------------------------------------------------------------------------
