@@ -349,7 +349,8 @@ dead-time slot from strip 3's strobe output".
      - the ECO stage's tap report; check-flat's port register offsets
      - tap target 7.35 ns against 7.88 (run 12); every partition's port
        registers within 0.045 ns of the top's at both corners after the ECO
-       stage (run 14a)
+       stage (run 14a); check-flat still finds one top register of u_rebin1
+       0.950 ns from the flat mean (open)
    * - SR-19
      - The 516 row ports drove their partition pins with no top-level buffer
        (sign-off port_buffers, run 9).
@@ -369,8 +370,8 @@ dead-time slot from strip 3's strobe output".
        their own; clk_ahb's leaves are balanced to the latest (plan, section
        8.1).
      - signoff clocks at the top
-     - 3 pins over and clk_ahb at 0.816 ns in run 14a, whose tree stage
-       predates the fix; the fix is in run 14b, not yet signed off
+     - pass (run 14b: clock slew and port skew of both clocks); 3 pins over
+       and clk_ahb at 0.816 ns in run 14a, whose tree stage predates the fix
    * - SR-21
      - 2,330 slew and 71 capacitance pins over at the slow corner: one tie
        cell drove u_strip0's tied exchange inputs at 4.0 ns, and long nets
@@ -385,7 +386,8 @@ dead-time slot from strip 3's strobe output".
        stage on the extracted wires.
      - signoff electrical at the top
      - capacitance and port buffers pass; test_mode fixed; 38 slew pins on
-       long nets with diodes remain (run 14a)
+       long nets with diodes remain (run 14a), 35 in run 14b with u_hist3's
+       SRAM clock pin the worst (open)
    * - SR-22
      - Hold missed by 0.017 ns on 3 endpoints of the readout (run 9).
      - minor
@@ -418,4 +420,5 @@ dead-time slot from strip 3's strobe output".
        east of their table (plan, section 9.2, trim bus).
      - global route and signoff slack at the top
      - +0.365 ns at global route (run 12); top sign-off met setup (run
-       14a)
+       14a); -0.008 ns at one bit in run 14b, whose SRAM clock comes from a
+       far-sink buffer (open)

@@ -52,6 +52,10 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 13     332bf72   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
 14a    118b745   csc_top    clock tree    +0.446    0.000   +0.049    not run      not run  not recorded / 6600 x 1100
 14a    118b745   csc_top    global route  +0.044    0.000   -0.185    0            not run  not recorded / 6600 x 1100
+14a    118b745   csc_top    final         +0.180    0.000   +0.031    0            0        190,909 / 6600 x 1100
+14b    af81c2c   csc_top    global route  -0.036    -0.036  -0.279    0            not run  not recorded / 6600 x 1100
+14b    af81c2c   csc_top    final         -0.008    -0.008  +0.023    0            0 (lvs)  see run14_top_closure.rst
+14c    b8f9503   csc_top    global route  -0.200    n/a     n/a       0            not run  stopped at global route
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks

@@ -13,6 +13,8 @@ commit 118b745, which fixed run 12's four causes in the flow (section 3 of
 run12_top_closure.rst), and its ECO stage ran at commit 9d23b92. Attempt
 14b started from 14a's placement with the tree stage of commit af81c2c.
 Attempt 14c started from 14b's tree with 50% slew margin at global route.
+Run 15, from placement at commit 058d539, was started at the end of the
+session and is not recorded here.
 
 1. Attempt 14a
 ==============
@@ -66,15 +68,49 @@ stage repairs them on extracted wires but sees no wire on the nets that it
 adds, so 38 of 64 remained. The clock misses are those of run 12, since
 14a's tree stage predates their fix.
 
-2. Attempts 14b and 14c
-=======================
+2. Attempt 14b
+==============
 
-Attempt 14b gave the tree stage branch-sink moves and the clk_ahb leaf
+Attempt 14b gave the tree stage the branch-sink moves and the clk_ahb leaf
 balance: 51 far-sink buffers and 18 delay cells on 10 clk_ahb leaves, to a
-target of 2.588 ns. Its global route met setup at -0.036 ns with no
-overflow.
+target of 2.588 ns. Its global route had no overflow and read -0.036 ns of
+setup. The ECO stage took setup from -0.038 to -0.001 ns and hold from
+-0.396 to +0.022 ns, with 70 cells new or resized and 133 nets routed again,
+and left every partition's port registers within 0.041 ns of the top's.
+
+Sign-off passed the clocks group whole: the clock slew at the typical
+corner and both clocks' port skew, the misses of runs 9, 12 and 14a. It
+passed lvs, ir, gatesim (24 of 24), parasitics and antenna as well, and
+failed::
+
+    fail setup/func/ss_100C_1v60: -0.008386 ns (at least 0), u_trim0/u_macro/dout0[29] to u_trim_port0/read_data[29]$_DFF_P_/D; 1 of 5662 endpoints miss
+    fail slew/func/ss_100C_1v60: 35 pins over; worst u_hist3/u_macro/clk0 2.424 ns (at most 1.5), wire9135/A 1.686 ns (at most 1.5)
+
+The setup miss is the half-cycle trim read, 8 ps short, whose SRAM clock
+comes from a far-sink buffer. The slew at u_hist3's clk0 pin is new in
+14b; its tap hangs on a far-sink buffer 408 um from the pin, as in 14a, and
+its cause was not found in this session.
+
+3. Attempt 14c
+==============
 
 Attempt 14c kept 50% slew margin at global route and stopped there: the
 repair strung repeaters on scan chain 0's return from u_trim_port0's read
 registers to scan_out[0], 4.4 ns of output budget against 5 mm, and missed
 setup by 0.200 ns. The flow went back to 20%.
+
+4. Flat timing and own checks
+=============================
+
+check-flat on 14a's netlists and parasitics met setup by +0.180 ns (func,
+ss_100C_1v60) and +2.371 ns (shift) and hold by +0.031 ns at
+ff_n40C_1v95, with the reset tree and its stations at +2.203 ns and the row
+inputs at +1.261 ns. It failed on one clock offset: u_rebin1/valid6, a top
+register on a partition port path, arrives 0.950 ns from the flat mean at
+the slow corner (0.314 ns at the fast one), against 0.300 ns. check-scan
+(every chain of both levels) and check-fourstate passed on 14a.
+check-targets missed the reset stations of u_strip0 and u_strip1: their
+outputs still ran through the buffers that timing-driven placement had put
+on them before the stations moved, u_strip0's 2.3 mm east and back. The
+placement stage now removes those buffers (commit 058d539), which no run
+has yet taken through.

@@ -13,16 +13,18 @@ thresholds are written over a 32-bit AHB-Lite slave.
 
 The design is not signed off. The partition is: SIGNOFF PASS on its ECO
 database (run 11, recorded in runs/signoff.csv) and again from a clean
-checkout (run 13). The top's last whole sign-off (run 14a) met setup and
-hold at every corner and passed DRC, LVS, antenna, parasitics, the
-functional comparison with the RTL and every gate-level bench run, and it
-missed clock slew at three sinks, clk_ahb's port skew, and slew at 38 pins
-of long nets with antenna diodes. Each miss is in signoff/pending with its
-cause. make signoff has not yet run from a clean checkout at the current
-commit: run 13 built the partition from a clean checkout and was stopped in
-the top's placement. The RTL was frozen at commit 38a6b42 and changed once
-since, for the detector reset stations (commit 4aa6b3b), on flat timing's
-evidence.
+checkout (run 13). The top was signed off whole twice with the closure
+changes. Run 14a met setup and hold at every corner and passed DRC, LVS,
+antenna, parasitics, the functional comparison with the RTL and every
+gate-level bench run, and missed clock slew at three sinks and clk_ahb's
+port skew. Run 14b, with those fixed in its tree stage, passed every clock
+item, LVS and the gate-level runs, and missed setup by 8 ps on one
+half-cycle SRAM read and slew at 35 pins. Each open miss is in
+signoff/pending with its cause. make signoff has not yet run from a clean
+checkout at the current commit: run 13 built the partition from a clean
+checkout and was stopped in the top's placement. The RTL was frozen at
+commit 38a6b42 and changed once since, for the detector reset stations
+(commit 4aa6b3b), on flat timing's evidence.
 
 ## Targets
 
@@ -36,11 +38,11 @@ every path through it is an estimate. Runs are listed in
 |---|---|---|---|
 | csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.310 ns (run 11), +0.117 ns (run 13) | runs 11, 13 |
 | csc_strip hold, routed | >= 0 | +0.054 ns (run 11), +0.057 ns (run 13) | runs 11, 13 |
-| csc_top setup, every corner and mode, routed | >= 0 | +0.180 ns (func, ss_100C_1v60) | run 14a |
+| csc_top setup, every corner and mode, routed | >= 0 | +0.180 ns (run 14a), -0.008 ns at 1 endpoint (run 14b) | runs 14a, 14b |
 | csc_top hold, every corner and mode, routed | >= 0 | +0.031 ns (ff_n40C_1v95) | run 14a |
-| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 310.3 ps at 3 of 2,341 sinks | run 14a |
-| csc_top port skew | at most 0.300 ns (clk_det), 0.667 ns (clk_ahb) | clk_det met, clk_ahb 0.816 ns | run 14a |
-| csc_top slew, ss_100C_1v60 | at most 1.5 ns | 2.29 ns, 38 pins | run 14a |
+| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 310.3 ps at 3 of 2,341 sinks (run 14a), met (run 14b) | runs 14a, 14b |
+| csc_top port skew | at most 0.300 ns (clk_det), 0.667 ns (clk_ahb) | clk_ahb 0.816 ns (run 14a), both met (run 14b) | runs 14a, 14b |
+| csc_top slew, ss_100C_1v60 | at most 1.5 ns | 2.29 ns at 38 pins (run 14a), 2.42 ns at 35 pins (run 14b) | runs 14a, 14b |
 | Flat timing, both levels, extracted | met, port registers within 0.300 ns of the mean clock | setup +0.180 ns, hold +0.031 ns; u_rebin1/valid6 0.950 ns from the mean | check-flat, run 14a |
 | Lone-event latency | at most 14 cycles, equal in all strips | 13 (rows 0 to 14), 14 (row 15), equal in all strips | test=latency, test=workload |
 | Shutter latency | within 4 cycles, all strips in one cycle | 4, four chains of their own | test=shutter, check-targets |
@@ -68,16 +70,18 @@ stage on the routed database of both levels (runs 11 and 14), the hand-off
 views with their manifest and check (make handoff), the bus plan's measured
 table (make bus-table) and the integration notes (doc/integration.rst).
 
-Open: the top's misses in signoff/pending (clock slew at three branch sinks
-and clk_ahb's port skew, both fixed in the tree stage and not yet signed
-off; slew at 38 pins of long nets with diodes; the levels and record
-items, which follow once the rest passes); flat timing's clock offset at
-one port register of u_rebin1 (0.950 ns against 0.300, run 14a); make
-signoff from a clean checkout at one commit; the top's Liberty views, which differ from the
-routed top by up to 71 ps at the port arcs (run 9's views, the hand-off
-check's own finding, cause not found). The figures come from runs 11, 13
-and 14a at commits ad4e28e, 332bf72 and 118b745 (ECO stage at 9d23b92), and
-the bench figures from the RTL at commit 4aa6b3b.
+Open: the top's misses in signoff/pending (setup by 8 ps on the half-cycle
+trim read and slew at 35 pins in run 14b, u_hist3's SRAM clock pin the worst,
+the rest long nets with antenna diodes; the levels and record items, which
+follow once the rest passes); flat timing's clock offset at one port
+register of u_rebin1 (0.950 ns against 0.300, run 14a); check-targets' two
+reset stations whose outputs kept placement buffers (run 14a, fixed in the
+flow and not yet run); make signoff from a clean checkout at one commit;
+the top's Liberty views, which differ from the routed top by up to 71 ps at
+the port arcs (run 9's views, the hand-off check's own finding, cause not
+found). The figures come from runs 11, 13, 14a and 14b at commits ad4e28e,
+332bf72, 118b745 and af81c2c (ECO stage at 9d23b92), and the bench figures
+from the RTL at commit 4aa6b3b.
 
 ## Tools
 
