@@ -54,8 +54,9 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 14a    118b745   csc_top    global route  +0.044    0.000   -0.185    0            not run  not recorded / 6600 x 1100
 14a    118b745   csc_top    final         +0.180    0.000   +0.031    0            0        190,909 / 6600 x 1100
 14b    af81c2c   csc_top    global route  -0.036    -0.036  -0.279    0            not run  not recorded / 6600 x 1100
-14b    af81c2c   csc_top    final         -0.008    -0.008  +0.023    0            0 (lvs)  see run14_top_closure.rst
+14b    af81c2c   csc_top    final         -0.008    -0.008  +0.023    0            0        193,422 / 6600 x 1100
 14c    b8f9503   csc_top    global route  -0.200    n/a     n/a       0            not run  stopped at global route
+15     058d539   csc_top    global route  not read  n/a     n/a       GRT-0232     not run  stopped at global route
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -86,7 +87,10 @@ from the RTL with the reset stations and the flow as it was being changed
 views; its final row is sign-off's. Run 13 is make signoff from a clean
 checkout, stopped by hand in the top's placement, and its row is the
 partition's sign-off. Run 14 built the top again with run 12's misses fixed
-(14a at commit 118b745, with the ECO stage of commit 9d23b92).
+(14a at commit 118b745, with the ECO stage of commit 9d23b92), and its final
+rows are sign-off's. Run 15
+placed the top again with the reset stations' placement buffers removed and
+stopped in global route's repair on congestion in the gap east of u_trim1.
 
 2. Records
 ==========

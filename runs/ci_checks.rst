@@ -30,6 +30,11 @@ floorplan check     SRAM gap narrowed                       gap and slot rule
 floorplan check     row pin moved off its partition pin     pin side rule
 floorplan check     broken scan chain (top, partition)      scan chain rule
 floorplan check     exchange pin off its partner's height   exchange pin rule
+floorplan check     u_strip0 one row up into the row band   partitions below the north band of six rows
+floorplan check     row_pixels[0]'s pin 10 um east          row pins above their partition pins, through
+                                                            the row buffer
+check-targets       reset stations of u_strip0 and          reset station of each partition (run 14a, on
+                    u_strip1 behind placement buffers       the real layout)
 ==================  ======================================  ==================================================
 
 Not seen failing: the overlap, off-grid and unfixed branches of the strip's
@@ -52,3 +57,12 @@ under make -j 6 and one run read the other's half-written mem.json::
 
 Both synthesis calls now give ORFS -j1 (commit 46cd04e), and .ci/run then
 passed from a fresh clone with an empty HOME in 10 minutes 15 seconds.
+
+At commit 9d23b92, .ci/run failed on the floorplan check's row pin rule,
+since the row buffers now stand between each row pin and its partition pin
+and the rule still looked for the partition pin on the pin's own net. The
+rule follows the pin through its buffers since commit 0c6a3d1. .ci/run then
+passed from fresh clones with an empty HOME at commit b8f9503 (9 minutes 48
+seconds) and at commit dc295cb (9 minutes 40 seconds), beside the top's
+sign-off runs.
+

@@ -13,8 +13,7 @@ commit 118b745, which fixed run 12's four causes in the flow (section 3 of
 run12_top_closure.rst), and its ECO stage ran at commit 9d23b92. Attempt
 14b started from 14a's placement with the tree stage of commit af81c2c.
 Attempt 14c started from 14b's tree with 50% slew margin at global route.
-Run 15, from placement at commit 058d539, was started at the end of the
-session and is not recorded here.
+Run 15 placed the top again at commit 058d539 (section 4).
 
 1. Attempt 14a
 ==============
@@ -80,8 +79,8 @@ and left every partition's port registers within 0.041 ns of the top's.
 
 Sign-off passed the clocks group whole: the clock slew at the typical
 corner and both clocks' port skew, the misses of runs 9, 12 and 14a. It
-passed lvs, ir, gatesim (24 of 24), parasitics and antenna as well, and
-failed::
+passed drc, lvs, ir, gatesim (24 of 24), parasitics, antenna and levels as
+well (25 groups), and failed::
 
     fail setup/func/ss_100C_1v60: -0.008386 ns (at least 0), u_trim0/u_macro/dout0[29] to u_trim_port0/read_data[29]$_DFF_P_/D; 1 of 5662 endpoints miss
     fail slew/func/ss_100C_1v60: 35 pins over; worst u_hist3/u_macro/clk0 2.424 ns (at most 1.5), wire9135/A 1.686 ns (at most 1.5)
@@ -114,3 +113,15 @@ outputs still ran through the buffers that timing-driven placement had put
 on them before the stations moved, u_strip0's 2.3 mm east and back. The
 placement stage now removes those buffers (commit 058d539), which no run
 has yet taken through.
+
+Run 15 placed the top at commit 058d539, which removed two placement
+buffers from the outputs of u_reset_station0 and u_reset_station1 each. Its
+first global route had no overflow, and the stage stopped when the
+incremental route of the repair began::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The first route's report showed one congested gcell at x 4,506 um, y 248 um,
+in the gap east of u_trim1, where u_trim_port1's read registers stand, so
+that gap is near its capacity. Run 15 was not taken further.
+

@@ -19,7 +19,7 @@ antenna, parasitics, the functional comparison with the RTL and every
 gate-level bench run, and missed clock slew at three sinks and clk_ahb's
 port skew. Run 14b, with those fixed in its tree stage, passed every clock
 item, LVS and the gate-level runs, and missed setup by 8 ps on one
-half-cycle SRAM read and slew at 35 pins. Each open miss is in
+half-cycle SRAM read and slew at 35 pins (25 groups passed). Each open miss is in
 signoff/pending with its cause. make signoff has not yet run from a clean
 checkout at the current commit: run 13 built the partition from a clean
 checkout and was stopped in the top's placement. The RTL was frozen at
@@ -75,8 +75,10 @@ trim read and slew at 35 pins in run 14b, u_hist3's SRAM clock pin the worst,
 the rest long nets with antenna diodes; the levels and record items, which
 follow once the rest passes); flat timing's clock offset at one port
 register of u_rebin1 (0.950 ns against 0.300, run 14a); check-targets' two
-reset stations whose outputs kept placement buffers (run 14a, fixed in the
-flow and not yet run); make signoff from a clean checkout at one commit;
+reset stations whose outputs kept placement buffers (run 14a; the fix
+stopped in global route in run 15 on congestion in the gap east of
+u_trim1, where the trim read registers stand); make signoff from a clean
+checkout at one commit;
 the top's Liberty views, which differ from the routed top by up to 71 ps at
 the port arcs (run 9's views, the hand-off check's own finding, cause not
 found). The figures come from runs 11, 13, 14a and 14b at commits ad4e28e,
