@@ -534,17 +534,30 @@ proc station_short {index} {
     return $short
 }
 
+# Delay cell for a shortfall in ns: a clkdlybuf4s50 for a coarse step, a
+# clkbuf_2 for a fine one, none within 0.07 ns.
+proc delay_cell {short} {
+    if {$short > 0.45} { return sky130_fd_sc_hd__clkdlybuf4s50_1 }
+    if {$short > 0.07} { return sky130_fd_sc_hd__clkbuf_2 }
+    return ""
+}
+
+# One more delay cell ahead of a clock pin, placed beside the instance near.
+proc add_delay {cell pin near label step} {
+    lassign [[$::block findInst $near] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -location [list [expr {$x / double($::dbu) - 3 * $step}] [expr {$y / double($::dbu)}]] \
+        -buffer_name ${label}_delay_$step -net_name ${label}_delay
+}
+
 set shared {}
 for {set pass 0} {$pass < 16} {incr pass} {
     set inserted 0
     foreach index [lsort -integer -unique [dict values $pin_station]] {
         if {[station_short $index] <= 0.45} continue
-        lassign [[$block findInst clk_det_local_${index}_buffer] getLocation] x y
         dict incr shared $index
-        set step [dict get $shared $index]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins [get_pins clk_det_local_${index}_buffer/A] \
-            -location [list [expr {$x / double($dbu) + 3 * $step}] [expr {$y / double($dbu)}]] \
-            -buffer_name clk_det_local_${index}_delay_$step -net_name clk_det_local_${index}_delay
+        add_delay sky130_fd_sc_hd__clkdlybuf4s50_1 clk_det_local_${index}_buffer/A clk_det_local_${index}_buffer \
+            clk_det_local_$index [dict get $shared $index]
         incr inserted
     }
     if {!$inserted} break
@@ -560,21 +573,10 @@ for {set pass 0} {$pass < 16} {incr pass} {
     dict for {name group} $groups {
         lassign $group input pins offset
         set short [expr {$target - $offset - [mean_arrival $pins clk_det ss_100C_1v60]}]
-        if {$short > 0.45} {
-            set cell sky130_fd_sc_hd__clkdlybuf4s50_1
-        } elseif {$short > 0.07} {
-            set cell sky130_fd_sc_hd__clkbuf_2
-        } else {
-            continue
-        }
-        set inst [$block findInst [file dirname $input]]
-        lassign [$inst getLocation] x y
+        set cell [delay_cell $short]
+        if {$cell eq ""} continue
         dict incr added $name
-        set step [dict get $added $name]
-        set label [string map {/ _ \\ {} [ {} ] {}} $name]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $input] \
-            -location [list [expr {$x / double($dbu) - 3 * $step}] [expr {$y / double($dbu)}]] \
-            -buffer_name ${label}_delay_$step -net_name ${label}_delay
+        add_delay $cell $input [file dirname $input] [string map {/ _ \\ {} [ {} ] {}} $name] [dict get $added $name]
         incr inserted
     }
     if {!$inserted} break
@@ -633,21 +635,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set inserted 0
     foreach leaf $ahb_leaves {
         lassign $leaf name pins
-        set short [expr {$ahb_target - [mean_arrival $pins clk_ahb ss_100C_1v60]}]
-        if {$short > 0.45} {
-            set cell sky130_fd_sc_hd__clkdlybuf4s50_1
-        } elseif {$short > 0.07} {
-            set cell sky130_fd_sc_hd__clkbuf_2
-        } else {
-            continue
-        }
-        lassign [[$block findInst $name] getLocation] x y
+        set cell [delay_cell [expr {$ahb_target - [mean_arrival $pins clk_ahb ss_100C_1v60]}]]
+        if {$cell eq ""} continue
         dict incr ahb_added $name
-        set step  [dict get $ahb_added $name]
-        set label [string map {/ _ \\ {} [ {} ] {}} $name]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
-            -location [list [expr {$x / double($dbu) - 3 * $step}] [expr {$y / double($dbu)}]] \
-            -buffer_name ${label}_delay_$step -net_name ${label}_delay
+        add_delay $cell $name/A $name [string map {/ _ \\ {} [ {} ] {}} $name] [dict get $ahb_added $name]
         incr inserted
     }
     if {!$inserted} break
