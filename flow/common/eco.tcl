@@ -131,12 +131,7 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # The global router follows every edit from here on, so that the end of the
 # incremental route gives guides to the changed nets only.
-set_routing_layers -signal met1-met4 -clock met3-met4
-if {[info exists ::env(ECO_LAYER_ADJUSTMENT)]} {
-    foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
+source $::env(ECO_LAYERS)
 global_route -start_incremental
 
 # A level's own edits, such as the top's partition taps, come first

@@ -97,7 +97,7 @@ $(STRIP_DIR)/cts.odb: $(STRIP_DIR)/cts.inputs | $(STRIP_LOGS)
 # The stage stops after global routing, with grt.odb saved, when timing is
 # too far from closure for a detailed route to be worth its time.
 $(STRIP_DIR)/route.inputs: $(STRIP_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/csc_strip/route.tcl $(STRIP_CORNERS) $(STRIP_SDC)
+	@$(STAMP) $@ $< flow/csc_strip/route.tcl flow/csc_strip/layers.tcl $(STRIP_CORNERS) $(STRIP_SDC)
 
 $(STRIP_DIR)/routed.odb: $(STRIP_DIR)/route.inputs | $(STRIP_LOGS)
 	$(STRIP_OPENROAD) -log $(STRIP_LOGS)/route.log flow/csc_strip/route.tcl
@@ -109,12 +109,12 @@ $(STRIP_DIR)/routed.odb: $(STRIP_DIR)/route.inputs | $(STRIP_LOGS)
 # only the changed nets are routed again. The layer adjustments are the
 # route stage's.
 $(STRIP_DIR)/eco.inputs: $(STRIP_DIR)/routed.odb FORCE
-	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl $(STRIP_CORNERS) $(STRIP_SDC)
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl flow/csc_strip/layers.tcl $(STRIP_CORNERS) $(STRIP_SDC)
 
 $(STRIP_DIR)/eco.odb: $(STRIP_DIR)/eco.inputs | $(STRIP_LOGS)
 	ECO_ODB_IN=$(STRIP_DIR)/routed.odb ECO_ODB_OUT=$@ ECO_REPORTS=$(STRIP_DIR)/reports/eco \
 	ECO_SDC=constraints/csc_strip/func.sdc ECO_CORNERS=$(STRIP_CORNERS) ECO_RELEASE_CASE=scan_en \
-	ECO_LAYER_ADJUSTMENT="met1 0.25 met2 0.35 met3 0.15 met4 0.10" \
+	ECO_LAYERS=flow/csc_strip/layers.tcl \
 	ECO_DRC_BEFORE=$(STRIP_DIR)/reports/route_drc.rpt \
 	    $(STRIP_OPENROAD) -log $(STRIP_LOGS)/eco.log flow/common/eco.tcl
 

@@ -146,7 +146,7 @@ $(TOP_ANTENNA_STRIP_LEF): $(TOP_STRIP_LEF)
 	grep -q ANTENNAGATEAREA $@
 
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/csc_top/route.tcl $(TOP_STAGE_TCL)
+	@$(STAMP) $@ $< flow/csc_top/route.tcl flow/csc_top/layers.tcl $(TOP_STAGE_TCL)
 
 $(TOP_DIR)/grouted.odb: $(TOP_DIR)/route.inputs
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/route.log flow/csc_top/route.tcl
@@ -161,13 +161,13 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/detail_route.inputs
 # arrivals, then slew, capacitance, setup and hold, with only the changed
 # nets routed again. The layer adjustments are the route stage's.
 $(TOP_DIR)/eco.inputs: $(TOP_DIR)/routed.odb FORCE
-	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl flow/csc_top/eco_taps.tcl $(TOP_STAGE_TCL) \
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl flow/csc_top/eco_taps.tcl flow/csc_top/layers.tcl $(TOP_STAGE_TCL) \
 	    $(TOP_STRIP_LIB_SLOW:.lib=.latency) $(TOP_STRIP_LIB_FAST:.lib=.latency)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	$(TOP_ENV) ECO_ODB_IN=$(TOP_DIR)/routed.odb ECO_ODB_OUT=$@ ECO_REPORTS=$(TOP_DIR)/reports/eco \
 	ECO_SDC=flow/csc_top/flow_sdc.tcl ECO_CORNERS=$(TOP_CORNERS) ECO_PRE_REPAIR_TCL=flow/csc_top/eco_taps.tcl \
-	ECO_LAYER_ADJUSTMENT="met1 0.50 met2 0.35 met3 0.20 met4 0.15" \
+	ECO_LAYERS=flow/csc_top/layers.tcl \
 	ECO_DRC_BEFORE=$(TOP_DIR)/reports/route_drc.rpt \
 	    $(TOP_OPENROAD) -log $(TOP_LOGS)/eco.log flow/common/eco.tcl
 
