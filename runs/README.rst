@@ -122,6 +122,9 @@ stopped in global route's repair on congestion in the gap east of u_trim1.
 - run13_clean_partition.rst: make signoff from a clean checkout, partition
   part.
 - run14_top_closure.rst: the top with run 12's misses fixed.
+- csc_top_placed.png and csc_top_routed.png: the top of run 14a, placed
+  and routed; csc_strip_placed.png and csc_strip_routed.png: the partition
+  of run 13. All four are written by make pictures and make picture-routed.
 - signoff.csv: the figures of the partition's sign-off run on run 11's
   database, written by signoff run --record.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
