@@ -57,6 +57,7 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 14b    af81c2c   csc_top    final         -0.008    -0.008  +0.023    0            0        193,422 / 6600 x 1100
 14c    b8f9503   csc_top    global route  -0.200    n/a     n/a       0            not run  stopped at global route
 15     058d539   csc_top    global route  not read  n/a     n/a       GRT-0232     not run  stopped at global route
+16     3f56464   csc_top    global route  +0.053    0.000   n/a       0            not run  run 15's placement, stopped by hand
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -91,6 +92,10 @@ partition's sign-off. Run 14 built the top again with run 12's misses fixed
 rows are sign-off's. Run 15
 placed the top again with the reset stations' placement buffers removed and
 stopped in global route's repair on congestion in the gap east of u_trim1.
+Run 16 took run 15's placement through the tree and global route stages at
+commit 3f56464, to check that commit and b58f8ec changed no result: its
+global route had no overflow and met setup by +0.053 ns, and it was stopped
+by hand there.
 
 2. Records
 ==========

@@ -125,3 +125,13 @@ The first route's report showed one congested gcell at x 4,506 um, y 248 um,
 in the gap east of u_trim1, where u_trim_port1's read registers stand, so
 that gap is near its capacity. Run 15 was not taken further.
 
+Run 16 took run 15's placement through the tree and global route stages
+again at commit 3f56464, after the tree stage's delay insertion became one
+procedure (commit b58f8ec, which places a station's shared delay cells on
+the other side of its local buffer) and the layer settings moved into one
+file per level. It gave the same delay cells at every station and on
+clk_ahb, and one cell fewer at three groups. Its global route had no
+overflow and met setup by +0.053 ns, so run 15's congestion in the gap is
+marginal, not fixed. The ECO stage with the new layer file gave a database
+byte-identical to run 11's on run 9's routed partition.
+
