@@ -77,7 +77,8 @@ follow once the rest passes); flat timing's clock offset at one port
 register of u_rebin1 (0.950 ns against 0.300, run 14a); check-targets' two
 reset stations whose outputs kept placement buffers (run 14a; the fix
 stopped in global route in run 15 on congestion in the gap east of
-u_trim1, where the trim read registers stand); make signoff from a clean
+u_trim1, where the trim read registers stand, and passed global route in
+run 16, which was not taken further); make signoff from a clean
 checkout at one commit;
 the top's Liberty views, which differ from the routed top by up to 71 ps at
 the port arcs (run 9's views, the hand-off check's own finding, cause not
