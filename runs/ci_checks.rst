@@ -64,5 +64,5 @@ and the rule still looked for the partition pin on the pin's own net. The
 rule follows the pin through its buffers since commit 0c6a3d1. .ci/run then
 passed from fresh clones with an empty HOME at commit b8f9503 (9 minutes 48
 seconds) and at commit dc295cb (9 minutes 40 seconds), beside the top's
-sign-off runs.
+sign-off runs, and at commit 2f8d164 (8 minutes 28 seconds).
 
