@@ -104,6 +104,16 @@ puts $tap_report "after\n[tap_table]"
 # register that is early by more than its bound at the slow corner gains a
 # clkbuf_2 (about 0.15 ns) ahead of its own clock pin, beside it, one a pass.
 # A partition counts with its port registers' latency, as above.
+#
+# The flat check measures against the mean of every register in the flat
+# design, with the partitions' own extracted trees. In run 22 that frame
+# stood 0.063 ns earlier than this one at every register (u_trim_port0/pending
+# -0.266 ns here, -0.329 ns there), and the last clkbuf_2 of a register read
+# 0.02 ns less after the route than this estimate. A bound of 0.25 ns left
+# u_trim_port0/pending outside the flat check's 0.300 ns, so the
+# partition-facing bound is 0.15 ns. A register this raises lands at most
+# one clkbuf_2 (0.15 to 0.18 ns) past -0.15 ns, so no register is made late
+# by more than about 0.03 ns; the step does not move late registers.
 
 # Register clock pins of the paths found by a search. A path object lives
 # only until the next search, so each search is read before the next starts.
@@ -166,7 +176,7 @@ set port_pins   [port_clock_pins]
 set facing_pins [facing_clock_pins]
 set register_sets [list \
     "port registers"     $port_pins   $port_pins  0.40 \
-    "partition-facing"   $facing_pins $strip_pins 0.25]
+    "partition-facing"   $facing_pins $strip_pins 0.15]
 
 set clock_added 0
 for {set pass 0} {$pass < 6} {incr pass} {
