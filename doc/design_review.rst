@@ -330,7 +330,9 @@ dead-time slot from strip 3's strobe output".
        stopped on DRT-1010 (run 7). The congestion itself was not relieved
        at placement.
      - signoff at the partition, recorded
-     - pass (run 11, SIGNOFF PASS, setup +0.310 ns, hold +0.054 ns)
+     - pass (run 11, SIGNOFF PASS, setup +0.310 ns, hold +0.054 ns; from
+       a clean checkout in runs 18 and 24, +0.117 ns and +0.057 ns,
+       recorded from run 24)
    * - SR-18
      - The top balanced each partition's clock pin on the latest register
        of its view (max_clock_tree_path) and on placement estimates of the
@@ -354,8 +356,12 @@ dead-time slot from strip 3's strobe output".
        far-sink split, whose near sinks now move too (run 17); the west
        rebin stages then came 0.73 ns early (run 17), and with the ECO
        stage's register clock balance every port register is within
-       0.255 ns (check-flat, run 17c); u_trim_port0/pending 0.329 ns late
-       after two delay cells in run 22 (open)
+       0.255 ns (check-flat, run 17c); u_trim_port0/pending 0.329 ns early
+       in run 22, since the balance's own frame stood 0.063 ns later than
+       the flat one; with a partition-facing bound of 0.15 ns every port
+       register is within 0.269 ns of the flat mean (check-flat, runs 23
+       and 24, pass); no step makes a late register earlier, and u_rebin2's
+       stage-6 registers stand at +0.269 ns
    * - SR-19
      - The 516 row ports drove their partition pins with no top-level buffer
        (sign-off port_buffers, run 9).
@@ -404,7 +410,7 @@ dead-time slot from strip 3's strobe output".
      - Hold repair at the fast corner in the ECO stage, with 0.05 ns of
        margin at the top since run 17c.
      - signoff slack at the top
-     - pass (runs 12, 14a, 16c, 17 and 22); -0.0037 ns on one scan hop
+     - pass (runs 12, 14a, 16c, 17, 22 and 24); -0.0037 ns on one scan hop
        into a register whose clock the ECO stage delayed (run 17c, margin
        0.02 ns)
    * - SR-23
@@ -435,3 +441,26 @@ dead-time slot from strip 3's strobe output".
      - +0.365 ns at global route (run 12); top sign-off met setup (run
        14a); -0.008 ns at one bit in run 14b, whose SRAM clock comes from a
        far-sink buffer; slack 45 of 45 and setup +0.068 ns (run 16c)
+   * - SR-26
+     - The top's sign-off cannot pass while the partition's does not (its
+       levels check reads the partition's report), and each level's
+       passing run must stand in the record (run 9).
+     - moderate
+     - make signoff signs off the partition first and the top on its
+       views; each level's passing run is recorded with signoff run
+       --record.
+     - signoff levels and record at the top; make signoff from a clean
+       checkout
+     - pass: levels in runs 22 to 24, both levels recorded from run 24
+       (SIGNOFF PASS at both)
+   * - SR-27
+     - The top's Liberty views put rdo_ready's data path 0.035 to 0.093 ns
+       longer than the routed top at each corner, against 0.025 ns (hand-off
+       check, run 24): the port's first buffer stands 793 um from its pin,
+       so the pin drives 0.163 pF of wire, which a view holds only as a
+       lumped pin capacitance.
+     - minor
+     - The place stage is to hold each port's first buffer beside its pin,
+       as it does the row buffers. Not made: it changes the top's placement.
+     - make handoff's check
+     - open (run 24)

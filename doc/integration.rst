@@ -15,8 +15,8 @@ under the 64 x 16 pixel matrix, with its long north edge facing the matrix.
 It holds four copies of the hardened strip partition ``csc_strip``, six
 512 x 32 SRAMs and its own logic, about 73,000 placed cells. It routes
 signals on met1 to met4 and uses met5 for its supply straps. The block is
-not signed off. Each figure in this document names its run, and the items
-that stand against the block are listed in section 10.
+signed off at release 1.0 (run 24). Each figure in this document names its
+run, and the item that stands against the block is listed in section 10.
 
 The behaviour at the ports is given in the Selenite-CSC interface
 specification, and the floorplan, clocking and budgets in the Selenite-CSC
@@ -67,8 +67,14 @@ west_pixel_in[0] (partition), and the clock-to-output of rdo_valid,
 rdo_data[0], hreadyout and hrdata[0] (top) or evt_valid, evt_energy[0] and
 east_pixel_out[0] (partition). The tolerance is derived in the Selenite-CSC
 plan, section 9.3. On run 14b's databases every one of the top's 72 and the
-partition's 54 figures is within it, the worst being the fall of rdo_ready
-at ss_100C_1v60 (22 ps). The input arcs are exact only for a driver with
+partition's 54 figures was within it, the worst being the fall of rdo_ready
+at ss_100C_1v60 (22 ps). On run 24's databases the partition's 54 and 62
+of the top's are within it, and rdo_ready's 10 are not: its view is 35 to
+93 ps pessimistic for setup and as much optimistic for hold, since its
+first buffer stands 793 um from the pin and the view holds that wire as a
+lumped pin capacitance of 0.163 pF. Until the place stage holds that
+buffer at the pin, the chip should time rdo_ready from the flat netlist
+and SPEF, or add 0.1 ns of hold margin to it. The input arcs are exact only for a driver with
 buf_4's slew. With an ideal input edge rdo_ready differed by 81 ps at
 tt_025C_1v80, so a chip driver of very different strength should time that
 port from the flat netlist and SPEF. The partition's views still include
@@ -116,19 +122,19 @@ band (Selenite-CSC plan, section 6.1).
 Both clocks enter at the east edge and must be driven there by the chip's
 clock distribution, beside the serializer and chip control. The insertion
 delay from each clock pin to the block's registers is listed in the
-following table, from the top's final clock report of run 17c. The mean of
-clk_det counts the top's registers only. The flat timing check of run 17c,
-which also counts the partitions' port registers, gives a mean clk_det
-arrival of 7.112 ns at ss_100C_1v60 and 2.675 ns at ff_n40C_1v95. The
-typical corner was not measured.
+following table, from the top's final clock report of run 24. The mean of
+clk_det counts the top's registers only. The flat timing check of run 24,
+which counts every register of the flat design, the partitions' included,
+gives a mean clk_det arrival of 7.228 ns at ss_100C_1v60 and 2.715 ns at
+ff_n40C_1v95. The typical corner was not measured.
 
 =======  ============  ========  =========  ========  =====
 Clock    Corner        Min (ns)  Mean (ns)  Max (ns)  Sinks
 =======  ============  ========  =========  ========  =====
-clk_det  ss_100C_1v60  5.755     6.902      7.349     2,255
-clk_det  ff_n40C_1v95  2.361     2.739      2.906     2,255
-clk_ahb  ss_100C_1v60  2.475     2.588      2.698     86
-clk_ahb  ff_n40C_1v95  0.965     0.993      1.028     86
+clk_det  ss_100C_1v60  5.908     7.070      7.474     2,255
+clk_det  ff_n40C_1v95  2.433     2.798      3.000     2,255
+clk_ahb  ss_100C_1v60  2.569     2.724      2.825     86
+clk_ahb  ff_n40C_1v95  0.967     1.058      1.099     86
 =======  ============  ========  =========  ========  =====
 
 Every port budget counts from the mean clock arrival at the block's
@@ -251,23 +257,22 @@ shifted a walking 1 and a walking 0 through every chain without a mismatch.
 10. Open items
 ==============
 
-The top is not signed off. The items that still stand against the block
-are listed in the following table, each with the run that measured it. Run
-9's misses and those of runs 14a and 14b (clock slew, clk_ahb port skew,
-the long nets' slew, setup on the half-cycle trim read and flat timing's
-clock offset at u_rebin1/valid6) are closed in runs 16c to 22.
+Both levels are signed off at release 1.0 (run 24). The item that still
+stands against the block is listed in the following table with the run
+that measured it. Run 9's misses, those of runs 14a and 14b (clock slew,
+clk_ahb port skew, the long nets' slew, setup on the half-cycle trim read
+and flat timing's clock offset at u_rebin1/valid6) and run 22's flat
+clock offset at u_trim_port0/pending are closed in runs 16c to 24.
 
 ==============================  ==========================================================  =========
 Item                            Figure                                                      Run
 ==============================  ==========================================================  =========
-top sign-off record             every other group passed; no run with --record yet          run 22
-make signoff at 0ad4693         not run; the ECO stage of that commit was run by hand on    run 22
-                                run 18's routed database
-flat clock offset               u_trim_port0/pending 0.329 ns from the flat mean against    run 22
-                                0.300 ns; flat setup +0.131 ns and hold +0.051 ns are met
+rdo_ready in the top's views    35 to 93 ps off the routed timing against 25 ps, at all     run 24
+                                three corners: the port's first buffer stands 793 um from
+                                its pin
 ==============================  ==========================================================  =========
 
 The views that make handoff writes come from whatever final database the
-build holds. Run 22's database is the nearest to sign-off, so a chip team
-should take views from it, or from the next make signoff, as an estimate
-of the block until the top is signed off.
+build holds. Those of release 1.0 are run 24's, which make signoff built
+at commit 7cb081e from an empty build folder; every figure that rests on
+the SRAM's typical-only view stays an estimate.

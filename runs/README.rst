@@ -71,6 +71,9 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 20     eb53273   csc_top    ECO stage     n/a       n/a     n/a       0            338      stopped in the ECO route
 21     d47946f+  csc_top    ECO stage     n/a       n/a     n/a       0            338, 81  four route trials (21d: 0), stopped by hand
 22     0ad4693   csc_top    final (ECO)   +0.281    0.000   +0.051    0            0        193,480 / 6600 x 1100
+23     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
+24     7cb081e   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
+24     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -126,7 +129,11 @@ hand, twice with retry changes that were not kept (338 markers), once
 without the long-net step (81), and once with the stuck pin's net cleared
 before the route (21d, 0 markers, stopped after the route). Run 22 took run 18's routed database
 through the ECO stage of commit 0ad4693, with its route probe, and the
-finish stage by hand, and its final row is sign-off's.
+finish stage by hand, and its final row is sign-off's. Run 23 took the
+same database through the ECO stage of commit 7cb081e, with the tighter
+partition-facing bound, and its final row is sign-off's. Run 24 is make
+signoff from a clean checkout at commit 7cb081e: both rows are sign-off's,
+and both levels' databases are byte-identical to those of runs 18 and 23.
 
 2. Records
 ==========
@@ -163,11 +170,13 @@ finish stage by hand, and its final row is sign-off's.
 - run18_clean_signoff.rst: run 17's sign-off, the register clock balance,
   and make signoff from a clean checkout and from the ECO stage on (runs 18
   to 20).
+- run23_release.rst: the flat port register bar, make signoff from a
+  clean checkout at commit 7cb081e, the record and the release runs.
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
-  top of run 17c, routed; csc_strip_placed.png and csc_strip_routed.png:
+  top of run 24, routed; csc_strip_placed.png and csc_strip_routed.png:
   the partition of run 13. All four are written by make pictures and make
   picture-routed.
-- signoff.csv: the figures of the partition's sign-off run on run 11's
-  database, written by signoff run --record.
+- signoff.csv: the figures of both levels' sign-off runs on run 24's
+  databases, written by signoff run --record.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.

@@ -234,8 +234,9 @@ and missed its port register bar at one register::
 
     Miss: clock at u_trim_port0/pending$_DFF_PN0_/CLK is 0.329 ns from the mean, more than 0.300 ns
 
-The register clock balance gave u_trim_port0/pending two delay cells and
-does not bound the late side, so the second one overshot.
+The register stood 0.329 ns early, after two delay cells: the balance's
+own frame reads 0.063 ns later than the flat one (runs 23 and 24, section
+1 of their record).
 
 8. Not done
 ===========

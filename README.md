@@ -9,20 +9,21 @@ against four thresholds and counts it in one of six 512 x 32 SRAMs, and reads
 the histograms out on a 64-bit stream at the end of each frame. Trims and
 thresholds are written over a 32-bit AHB-Lite slave.
 
-![csc_top routed, run 17c](runs/csc_top_routed.png)
+![csc_top routed, run 24](runs/csc_top_routed.png)
 
-The design is not signed off. The partition is: SIGNOFF PASS from a clean
-checkout at commit 51658a4 (run 18), again at commits 270af3d and eb53273
-on that build (runs 19 and 20), and under the release bars at 270af3d. The
-top passed every sign-off group but record in run 22, which took run 18's
-routed database through the ECO stage of commit 0ad4693 by hand (SIGNOFF
-OPEN, 29 groups passed, setup +0.281 ns, hold +0.051 ns). Its record
-item waits for a run with --record, and make signoff has not been run at
-0ad4693: at the two commits before it, make signoff stopped in the top's
-ECO route (runs 19 and 20), which the route probe of 0ad4693 fixes. Flat
-timing on run 22 met setup and hold and missed its port register bar at
-one register (0.329 ns against 0.300). Each open item is in
-signoff/pending with its cause. The RTL was frozen at commit 38a6b42 and
+Release 1.0 is commit e06471e, and both levels are signed off there:
+`signoff run --release` gave SIGNOFF PASS at csc_strip (29 groups) and at
+csc_top (31 groups, lock, levels and record included) on the databases of
+run 24, which is make signoff from a clean checkout and an empty build
+folder at commit 7cb081e. Commit e06471e holds the same design and flow
+and adds only the sign-off record of run 24 and the pending list that
+follows from it. The project's own checks (scan shift, four-state reset,
+flat timing in both modes at both corners, and the targets) passed on run
+24. One project check is open: the hand-off check finds the top's Liberty
+views 35 to 93 ps off its routed timing at rdo_ready against 25 ps,
+because that port's first buffer stands 793 um from its pin; the row in
+signoff/pending gives the cause and the fix, and make signoff in run 24
+ended with status 1 on it. The RTL was frozen at commit 38a6b42 and
 changed once since, for the detector reset stations (commit 4aa6b3b), on
 flat timing's evidence.
 
@@ -36,50 +37,47 @@ every path through it is an estimate. Runs are listed in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.117 ns from a clean checkout (run 18), +0.310 ns on run 11's database | runs 18, 11 |
-| csc_strip hold, routed | >= 0 | +0.057 ns (run 18), +0.054 ns (run 11) | runs 18, 11 |
-| csc_top setup, every corner and mode, routed | >= 0 | +0.281 ns (run 22), +0.099 ns (run 17c) | runs 22, 17c |
-| csc_top hold, every corner and mode, routed | >= 0 | +0.051 ns (run 22), -0.0037 ns at 1 endpoint (run 17c) | runs 22, 17c |
-| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 134.5 ps at the worst of 2,341 pins | run 22 |
-| csc_top port registers, clock arrival | within 0.5 ns (clk_det, with macros) and 0.667 ns (clk_ahb) of the mean | clk_det 0.453 ns, a late one the balance cannot move (0.5018 ns in run 17); clk_ahb 0.182 ns | runs 22, 17 |
-| csc_top slew, ss_100C_1v60 | at most 1.5 ns | 0 pins over with the ECO stage's long-net buffers (2.42 ns at 35 pins in run 14b) | runs 22, 14b |
-| Flat timing, both levels, extracted | met, port registers within 0.300 ns of the mean clock | setup +0.131 ns, hold +0.051 ns; u_trim_port0/pending 0.329 ns from the mean | check-flat, run 22 |
+| csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.117 ns from a clean checkout | run 24 (and 18) |
+| csc_strip hold, routed | >= 0 | +0.057 ns | run 24 (and 18) |
+| csc_top setup, every corner and mode, routed | >= 0 | +0.282 ns (clk_det, func, ss_100C_1v60) | run 24 |
+| csc_top hold, every corner and mode, routed | >= 0 | +0.051 ns (ff_n40C_1v95) | run 24 |
+| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 134.5 ps at the worst pin | run 24 |
+| csc_top port registers, clock arrival | within 0.5 ns (clk_det, with macros) and 0.667 ns (clk_ahb) of the mean | clk_det 0.452 ns, a late one the balance cannot move (0.5018 ns in run 17); clk_ahb 0.182 ns | runs 24, 17 |
+| csc_top slew, ss_100C_1v60 | at most 1.5 ns | 0 pins over with the ECO stage's long-net buffers (2.42 ns at 35 pins in run 14b) | runs 24, 14b |
+| Flat timing, both levels, extracted | met, port registers within 0.300 ns of the mean clock | setup +0.131 ns, hold +0.051 ns; every port register within 0.269 ns | check-flat, run 24 |
 | Lone-event latency | at most 14 cycles, equal in all strips | 13 (rows 0 to 14), 14 (row 15), equal in all strips | test=latency, test=workload |
 | Shutter latency | within 4 cycles, all strips in one cycle | 4, four chains of their own | test=shutter, check-targets |
 | Throughput | 1 event per strip per cycle | 1.000 | test=workload |
 | Readout | one beat per cycle with rdo_ready high | 1,024 cycles for 1,024 beats | test=workload, test=readout |
-| Resets | each alone, at minimum length, in each cycle of a bridge transfer | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs of the top | test=resets_alone, test=resets_minimum, run 22 |
-| Partition utilization | 50% starting | 49.3% floorplan, 59% routed | check-targets, run 18 |
+| Resets | each alone, at minimum length, in each cycle of a bridge transfer | 12 of 12 bench runs on the RTL, 24 of 24 gate-level runs of the top | test=resets_alone, test=resets_minimum, run 24 |
+| Partition utilization | 50% starting | 49.3% floorplan, 59% routed | check-targets, run 24 |
 | Channels between partitions | at most 40 um | 39.56 um | check-targets |
 | TSV keep-out | 5% of the outline, 40% from the west end | 660 x 550 um at x 2,310, all routing layers | check-targets |
-| Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 18 |
-| Top's own logic | planned 9,000 cells | 11,885 cells synthesized | run 17c |
+| Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 24 |
+| Top's own logic | planned 9,000 cells | 11,885 cells synthesized | run 24 |
 | Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | doc/plan.rst, section 6.2 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.517% on its worst rail, partition 0.008% | runs 17c, 18 |
-| Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | runs 17c, 18 |
-| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | runs 17c, 18 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.517% on its worst rail, partition 0.008% | run 24 |
+| Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | run 24 |
+| Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | run 24 |
 
 ## Status
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the design
-review table (doc/design_review.rst), the reference model, the full-size
-RTL of both levels, the testbench with twelve runs that pass on the RTL and
-on both levels' netlists from random starts, coverage and mutants in CI,
-constraints by mode, the partition's sign-off (from a clean checkout in run
-18, and under the release bars), the ECO stage on the routed database of
-both levels with its long-net buffers and register clock balance, the
-hand-off views with their manifest and check (make handoff; the top's
-Liberty views now agree with its routed timing within 25 ps on run 14b's
-databases), the bus plan's measured table (make bus-table, run 17c) and
-the integration notes (doc/integration.rst).
+Closed: the interface specification and the plan, the design review
+table, the reference model, the full-size RTL of both levels, the
+testbench with twelve runs that pass on the RTL and on both levels'
+netlists from random starts, coverage and mutants in CI, constraints by
+mode, the ECO stage on the routed database of both levels with its
+long-net buffers, route probe and register clock balance, sign-off of both
+levels from a clean checkout with their record (run 24) and under the
+release bars (release 1.0), flat timing with every port register within
+0.269 ns of the flat mean, the hand-off views with their manifest, the bus
+plan's measured table (make bus-table, run 24) and the integration notes.
 
-Open: the top's record item and make signoff at commit 0ad4693 (the top
-passed every other sign-off group in run 22, by hand from run 18's routed
-database); one register 0.329 ns from the flat mean against 0.300 ns in
-run 22; release 1.0, which waits for both. check-scan, check-fourstate and
-check-targets passed on run 22. The top figures come from runs 22 and 17c
-at commits 0ad4693 and 270af3d, the partition's from run 18 at commit
-51658a4, and the bench figures from the RTL at commit 4aa6b3b.
+Open: the hand-off check at rdo_ready (10 of the top's 72 figures, up to
+93 ps against 25 ps, run 24), whose fix changes the top's placement. The
+figures of the README, the bus table and the integration notes come from
+run 24 at commit 7cb081e unless a row names another run, and the bench
+figures from the RTL at commit 4aa6b3b.
 
 ## Tools
 
