@@ -456,11 +456,13 @@ dead-time slot from strip 3's strobe output".
    * - SR-27
      - The top's Liberty views put rdo_ready's data path 0.035 to 0.093 ns
        longer than the routed top at each corner, against 0.025 ns (hand-off
-       check, run 24): the port's first buffer stands 793 um from its pin,
-       so the pin drives 0.163 pF of wire, which a view holds only as a
-       lumped pin capacitance.
+       check, run 24): after the place stage's repair the pin drives 793
+       um of wire (0.163 pF) to a long-wire buffer, u_readout/wire1983, and
+       the port buffer of buffer_ports is no longer on the net. A view holds
+       that wire only as a lumped pin capacitance.
      - minor
-     - The place stage is to hold each port's first buffer beside its pin,
-       as it does the row buffers. Not made: it changes the top's placement.
+     - The place stage is to end each input port's net at one buffer beside
+       its pin after repair, as it does for the row nets. Not made: it
+       changes the top's placement.
      - make handoff's check
      - open (run 24)

@@ -71,9 +71,9 @@ partition's 54 figures was within it, the worst being the fall of rdo_ready
 at ss_100C_1v60 (22 ps). On run 24's databases the partition's 54 and 62
 of the top's are within it, and rdo_ready's 10 are not: its view is 35 to
 93 ps pessimistic for setup and as much optimistic for hold, since its
-first buffer stands 793 um from the pin and the view holds that wire as a
-lumped pin capacitance of 0.163 pF. Until the place stage holds that
-buffer at the pin, the chip should time rdo_ready from the flat netlist
+pin drives 793 um of wire to its first buffer and the view holds it as a
+lumped pin capacitance of 0.163 pF. Until the place stage puts a buffer
+at that pin, the chip should time rdo_ready from the flat netlist
 and SPEF, or add 0.1 ns of hold margin to it. The input arcs are exact only for a driver with
 buf_4's slew. With an ideal input edge rdo_ready differed by 81 ps at
 tt_025C_1v80, so a chip driver of very different strength should time that
@@ -268,8 +268,8 @@ clock offset at u_trim_port0/pending are closed in runs 16c to 24.
 Item                            Figure                                                      Run
 ==============================  ==========================================================  =========
 rdo_ready in the top's views    35 to 93 ps off the routed timing against 25 ps, at all     run 24
-                                three corners: the port's first buffer stands 793 um from
-                                its pin
+                                three corners: the pin drives 793 um of wire to the
+                                port's first buffer
 ==============================  ==========================================================  =========
 
 The views that make handoff writes come from whatever final database the

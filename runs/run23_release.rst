@@ -135,21 +135,23 @@ failed on one port of the top::
     HANDOFF CHECK FAIL: 10 misses
 
 All ten misses are rdo_ready's, at the three corners (0.035 to 0.093 ns);
-the top's other 62 figures and the partition's 54 are within 0.025 ns. rdo_ready's first
-buffer, a buf_16 named by repair (u_readout/wire1983), stands at x 5,806
-um from the place stage on, 793 um from the pin on the east edge, so the
-pin drives 0.163 pF of wire. The view holds that net as a
-lumped pin capacitance of 0.1632 pF, which the chip's buf_4 drives in
+the top's other 62 figures and the partition's 54 are within 0.025 ns.
+rdo_ready's pin drives one cell, a buf_16 long-wire buffer of the place
+stage's repair (u_readout/wire1983) at x 5,806 um, 793 um from the pin on
+the east edge, so the pin drives 0.163 pF of wire. The buf_4 that
+buffer_ports put on the port is no longer on the net after that repair;
+hsel and rst_det_n keep theirs at the pin, and hwdata[0] drives a
+long-wire buffer 300 um in. The view holds that net as a lumped pin
+capacitance of 0.1632 pF, which the chip's buf_4 drives in
 0.510 ns, where the routed net gives 0.570 ns at the pin and then its wire
 delay; the view's data path comes out 0.07 to 0.09 ns longer at
 ss_100C_1v60, so its setup figure is pessimistic and its hold figure
 optimistic by that much. In run 14b, where the check passed, rdo_ready was
 already its worst port (0.022 ns), and the port buffer's place there was
-not recorded. The place stage does not hold a port's first
-buffer at its pin, as it does the row buffers; doing so is the fix, and it
-was not made here, since it changes the top's placement and needs a full
-run. The miss stands in
-signoff/pending. make signoff ended with status 1 on this check alone: the
+not recorded. Ending each input port's net at one buffer beside its pin
+after the place stage's repair, as for the row nets, is the fix; it was
+not made here, since it changes the top's placement and needs a full run.
+The miss stands in signoff/pending. make signoff ended with status 1 on this check alone: the
 top's sign-off was OPEN, which exits with 0, since the clone's pending list
 still named its record item.
 

@@ -21,7 +21,7 @@ follows from it. The project's own checks (scan shift, four-state reset,
 flat timing in both modes at both corners, and the targets) passed on run
 24. One project check is open: the hand-off check finds the top's Liberty
 views 35 to 93 ps off its routed timing at rdo_ready against 25 ps,
-because that port's first buffer stands 793 um from its pin; the row in
+because that port's pin drives 793 um of wire to its first buffer; the row in
 signoff/pending gives the cause and the fix, and make signoff in run 24
 ended with status 1 on it. The RTL was frozen at commit 38a6b42 and
 changed once since, for the detector reset stations (commit 4aa6b3b), on
