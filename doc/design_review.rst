@@ -456,13 +456,16 @@ dead-time slot from strip 3's strobe output".
    * - SR-27
      - The top's Liberty views put rdo_ready's data path 0.035 to 0.093 ns
        longer than the routed top at each corner, against 0.025 ns (hand-off
-       check, run 24): after the place stage's repair the pin drives 793
-       um of wire (0.163 pF) to a long-wire buffer, u_readout/wire1983, and
-       the port buffer of buffer_ports is no longer on the net. A view holds
-       that wire only as a lumped pin capacitance.
+       check, run 24): the pin drives 793 um of wire (0.163 pF) to a
+       long-wire buffer, u_readout/wire1983, that global placement's
+       timing-driven repair put there, and buffer_ports then gave the port
+       no buffer of its own. A view holds that wire only as a lumped pin
+       capacitance.
      - minor
-     - The place stage is to end each input port's net at one buffer beside
-       its pin after repair, as it does for the row nets. Not made: it
-       changes the top's placement.
+     - The place stage is to put a buffer at each input pin after global
+       placement, whatever the net already holds, as it does for the row
+       ports. Holding the port nets through the place stage's own repair
+       left rdo_ready as it was (run 26). Not made: it changes the top's
+       placement.
      - make handoff's check
      - open (run 24)

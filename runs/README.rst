@@ -74,6 +74,7 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 23     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
 24     7cb081e   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
 24     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
+26     1e85562+  csc_top    placement     +0.337    0.000   -1.169    not run      not run  port nets held, stopped by hand
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -134,6 +135,9 @@ same database through the ECO stage of commit 7cb081e, with the tighter
 partition-facing bound, and its final row is sign-off's. Run 24 is make
 signoff from a clean checkout at commit 7cb081e: both rows are sign-off's,
 and both levels' databases are byte-identical to those of runs 18 and 23.
+Run 26 placed the top again in a worktree on commit 1e85562 with the port
+nets held through the place stage's repair, a change that was not kept,
+and was stopped by hand after placement.
 
 2. Records
 ==========
@@ -171,7 +175,8 @@ and both levels' databases are byte-identical to those of runs 18 and 23.
   and make signoff from a clean checkout and from the ECO stage on (runs 18
   to 20).
 - run23_release.rst: the flat port register bar, make signoff from a
-  clean checkout at commit 7cb081e, the record and the release runs.
+  clean checkout at commit 7cb081e, the record, the release runs and the
+  hand-off check's miss at rdo_ready.
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
   top of run 24, routed; csc_strip_placed.png and csc_strip_routed.png:
   the partition of run 13. All four are written by make pictures and make

@@ -1,11 +1,11 @@
 .. ============================================================================
 .. run23_release.rst
-.. Runs 23 and 24: the flat port register bar and make signoff for release
+.. Runs 23 to 26: the flat port register bar, make signoff and release 1.0
 .. ============================================================================
 
-==========================================================================
-Runs 23 and 24: the flat port register bar and make signoff for release
-==========================================================================
+=====================================================================
+Runs 23 to 26: the flat port register bar, make signoff and release 1.0
+=====================================================================
 
 1. Run 22's flat miss read again
 ================================
@@ -136,22 +136,18 @@ failed on one port of the top::
 
 All ten misses are rdo_ready's, at the three corners (0.035 to 0.093 ns);
 the top's other 62 figures and the partition's 54 are within 0.025 ns.
-rdo_ready's pin drives one cell, a buf_16 long-wire buffer of the place
-stage's repair (u_readout/wire1983) at x 5,806 um, 793 um from the pin on
-the east edge, so the pin drives 0.163 pF of wire. The buf_4 that
-buffer_ports put on the port is no longer on the net after that repair;
-hsel and rst_det_n keep theirs at the pin, and hwdata[0] drives a
-long-wire buffer 300 um in. The view holds that net as a lumped pin
+rdo_ready's pin drives one cell, a buf_16 long-wire buffer
+(u_readout/wire1983) at x 5,806 um, 793 um from the pin on the east edge,
+so the pin drives 0.163 pF of wire. hsel and rst_det_n drive the buf_4 that
+buffer_ports put beside their pins, and hwdata[0] drives a long-wire
+buffer 300 um in (section 6 gives where these buffers come from). The view holds that net as a lumped pin
 capacitance of 0.1632 pF, which the chip's buf_4 drives in
 0.510 ns, where the routed net gives 0.570 ns at the pin and then its wire
 delay; the view's data path comes out 0.07 to 0.09 ns longer at
 ss_100C_1v60, so its setup figure is pessimistic and its hold figure
 optimistic by that much. In run 14b, where the check passed, rdo_ready was
 already its worst port (0.022 ns), and the port buffer's place there was
-not recorded. Ending each input port's net at one buffer beside its pin
-after the place stage's repair, as for the row nets, is the fix; it was
-not made here, since it changes the top's placement and needs a full run.
-The miss stands in signoff/pending. make signoff ended with status 1 on this check alone: the
+not recorded. The miss stands in signoff/pending. make signoff ended with status 1 on this check alone: the
 top's sign-off was OPEN, which exits with 0, since the clone's pending list
 still named its record item.
 
@@ -191,3 +187,24 @@ The release bars fail on any open sign-off item, and none was open. The
 pending list holds one row, the hand-off check's miss at rdo_ready
 (section 3), which is the project's own check and not a sign-off item;
 it stands against the release as written there.
+
+6. Run 26: port nets held through repair (stopped)
+==================================================
+
+Run 26 rebuilt the top from the place stage on run 24's partition and
+synthesis, in a worktree on commit 1e85562 with one change to the place
+stage: the net of each input port that ended at a buf_4 from buffer_ports,
+and that buffer, were held (set_dont_touch) through the stage's
+repair_design, as the row nets are. 32 ports were held, and the placed
+timing came out as run 24's (setup +0.337 ns at ss_100C_1v60 on placement
+estimates). rdo_ready was not among them: its net still ended at
+u_readout/wire1983, 793 um from the pin. The place log shows why: the
+timing-driven global placement runs repair_design itself and inserted
+that buffer (2,047 buffers in 827 nets in its first pass), before
+buffer_ports, which then gave 32 input ports a buf_4; rdo_ready and
+hwdata[0], whose nets already ended at such a long-wire buffer, got none.
+Whether buffer_ports skips a port for that reason was not read from its
+source. The change did
+not reach the cause, was not kept, and run 26 was stopped after the place
+stage. The fix is a buffer at each input pin after global placement,
+whatever the net already holds, as for the row ports.
