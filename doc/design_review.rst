@@ -462,10 +462,10 @@ dead-time slot from strip 3's strobe output".
        no buffer of its own. A view holds that wire only as a lumped pin
        capacitance.
      - minor
-     - The place stage is to put a buffer at each input pin after global
-       placement, whatever the net already holds, as it does for the row
-       ports. Holding the port nets through the place stage's own repair
-       left rdo_ready as it was (run 26). Not made: it changes the top's
-       placement.
+     - The place stage puts a buf_4 at each input pin whose net does not
+       end at a buffer within 20 um of it, after global placement, as it
+       does for the row ports. Holding the port nets through the place
+       stage's own repair left rdo_ready as it was (run 26).
      - make handoff's check
-     - open (run 24)
+     - open: 29 pin buffers and setup +0.173 ns at global route (run 27);
+       not yet through sign-off and the hand-off check

@@ -75,6 +75,7 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 24     7cb081e   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
 24     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
 26     1e85562+  csc_top    placement     +0.337    0.000   -1.169    not run      not run  port nets held, stopped by hand
+27     647e7ca+  csc_top    global route  +0.173    0.000   -0.009    0            not run  buffers at input pins
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -137,7 +138,10 @@ signoff from a clean checkout at commit 7cb081e: both rows are sign-off's,
 and both levels' databases are byte-identical to those of runs 18 and 23.
 Run 26 placed the top again in a worktree on commit 1e85562 with the port
 nets held through the place stage's repair, a change that was not kept,
-and was stopped by hand after placement.
+and was stopped by hand after placement. Run 27 rebuilt the top from the
+place stage in the same worktree with a buffer at each input pin (the
+change of the commit after 647e7ca); its row is the flow's estimate at
+global route.
 
 2. Records
 ==========

@@ -1,10 +1,10 @@
 .. ============================================================================
 .. run23_release.rst
-.. Runs 23 to 26: the flat port register bar, make signoff and release 1.0
+.. Runs 23 to 27: the flat port register bar, make signoff and release 1.0
 .. ============================================================================
 
 =====================================================================
-Runs 23 to 26: the flat port register bar, make signoff and release 1.0
+Runs 23 to 27: the flat port register bar, make signoff and release 1.0
 =====================================================================
 
 1. Run 22's flat miss read again
@@ -208,3 +208,30 @@ source. The change did
 not reach the cause, was not kept, and run 26 was stopped after the place
 stage. The fix is a buffer at each input pin after global placement,
 whatever the net already holds, as for the row ports.
+
+7. Run 27: a buffer at each input pin
+=====================================
+
+The place stage now checks, after buffer_ports, that each input port's
+net (the row ports aside) ends at one buffer within 20 um of its pin, and
+puts a buf_4 at the pin where it does not. Run 27 rebuilt the top from the
+place stage with that change, in the same worktree, on run 24's partition
+and synthesis. It put 29 buffers at their pins: rdo_ready, htrans[0] and
+27 bits of hwdata, whose nets all ended at long-wire buffers of global
+placement. rdo_ready now drives port_buffer_288598 at x 6,594.6 um, beside
+its pin, which drives u_readout/wire1983 as before.
+
+=====================================  ==========  ==========
+Figure                                 Run 24      Run 27
+=====================================  ==========  ==========
+placed setup WNS, ss_100C_1v60 (ns)       +0.337      +0.337
+global route setup WNS (ns)               +0.052      +0.173
+global route hold WNS, ff (ns)            -0.141      -0.009
+global route overflow                          0           0
+=====================================  ==========  ==========
+
+Its first detailed route converged to 0 violations, and its antenna
+rounds were still running when this record was written. The ECO stage,
+the top's sign-off and the hand-off check were not run on it, so
+the miss at rdo_ready stays open until a sign-off run shows the view
+within 0.025 ns there.

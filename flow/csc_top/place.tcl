@@ -248,6 +248,37 @@ unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 unset_dont_touch $row_nets
 
+# Global placement's timing-driven repair may already have buffered an input
+# port's net far from its pin, and buffer_ports then adds none: in run 24
+# rdo_ready drove 793 um of wire to a long-wire buffer, which the top's
+# Liberty view holds only as a lumped pin capacitance. Each input port whose
+# net does not end at one buffer within 20 um of its pin gets a buf_4 there.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[regexp {^row_(pixels|strobe)\[} $name]} continue
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+    set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        set cell [$inst getBBox]
+        set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $pin_y)}]
+        if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] && $distance <= 20 * $dbu} continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name port_buffer_$port_buffers -net_name port_hop_$port_buffers
+    puts "Port buffer at the pin of $name"
+    incr port_buffers
+}
+puts "Input port buffers added at their pins: $port_buffers"
+
 # ----------------------------------------------------------------------------
 # Exchange repeaters above the keep-out
 # ----------------------------------------------------------------------------
