@@ -467,5 +467,6 @@ dead-time slot from strip 3's strobe output".
        does for the row ports. Holding the port nets through the place
        stage's own repair left rdo_ready as it was (run 26).
      - make handoff's check
-     - open: 29 pin buffers and setup +0.173 ns at global route (run 27);
-       not yet through sign-off and the hand-off check
+     - open: 29 pin buffers, setup +0.173 ns at global route and +0.090
+       ns after the ECO stage (run 27); not yet through sign-off and the
+       hand-off check

@@ -76,6 +76,7 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 24     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
 26     1e85562+  csc_top    placement     +0.337    0.000   -1.169    not run      not run  port nets held, stopped by hand
 27     647e7ca+  csc_top    global route  +0.173    0.000   -0.009    0            not run  buffers at input pins
+27     647e7ca+  csc_top    ECO stage     +0.090    0.000   +0.050    0            0        flow estimate, not signed off
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -140,8 +141,8 @@ Run 26 placed the top again in a worktree on commit 1e85562 with the port
 nets held through the place stage's repair, a change that was not kept,
 and was stopped by hand after placement. Run 27 rebuilt the top from the
 place stage in the same worktree with a buffer at each input pin (the
-change of the commit after 647e7ca); its row is the flow's estimate at
-global route.
+change of commit 4639219); its rows are the flow's estimates at global
+route and after the ECO stage, and its sign-off was not run.
 
 2. Records
 ==========

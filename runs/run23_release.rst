@@ -230,8 +230,16 @@ global route hold WNS, ff (ns)            -0.141      -0.009
 global route overflow                          0           0
 =====================================  ==========  ==========
 
-Its first detailed route converged to 0 violations, and its antenna
-rounds were still running when this record was written. The ECO stage,
-the top's sign-off and the hand-off check were not run on it, so
-the miss at rdo_ready stays open until a sign-off run shows the view
-within 0.025 ns there.
+Its detailed route converged to 0 violations, and the stages went on to
+a final database. The ECO stage took setup from -0.049 to +0.090 ns and
+hold from -0.022 to +0.050 ns, with 68 register clock cells (44 in run 24)
+and the same route probe pin, and ended with 0 slew misses and 0 antenna
+nets::
+
+    ECO after: setup WNS 0.090 ns TNS 0.000 ns at ss_100C_1v60, hold WNS 0.050 ns TNS 0.000 ns at ff_n40C_1v95, 0 slew and 0 capacitance misses at ss_100C_1v60, 0 antenna nets
+
+In the final database rdo_ready still drives its buf_4 beside the pin. The
+setup margin after the ECO stage is 0.21 ns less than run 24's, which was
+not looked into. The top's sign-off and the hand-off check were not run on
+run 27, so the miss at rdo_ready stays open until a sign-off run shows the
+view within 0.025 ns there.

@@ -25,8 +25,8 @@ because that port's pin drives 793 um of wire to its first buffer; the row in
 signoff/pending gives the cause and the fix, and make signoff in run 24
 ended with status 1 on it. After the release, the top's place stage puts
 a buffer at each input pin whose net does not end at one beside it (run
-27, through its first detailed route); make signoff has not been run with
-that change. The RTL was frozen at commit 38a6b42 and
+27, to a final database, not signed off); make signoff has not been run
+with that change. The RTL was frozen at commit 38a6b42 and
 changed once since, for the detector reset stations (commit 4aa6b3b), on
 flat timing's evidence.
 
