@@ -451,8 +451,8 @@ dead-time slot from strip 3's strobe output".
        --record.
      - signoff levels and record at the top; make signoff from a clean
        checkout
-     - pass: levels in runs 22 to 24, both levels recorded from run 24
-       (SIGNOFF PASS at both)
+     - pass: levels in runs 22 to 25, both levels recorded from run 24,
+       and SIGNOFF PASS at both from make signoff at release 1.0 (run 25)
    * - SR-27
      - The top's Liberty views put rdo_ready's data path 0.035 to 0.093 ns
        longer than the routed top at each corner, against 0.025 ns (hand-off

@@ -74,6 +74,8 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 23     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
 24     7cb081e   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
 24     7cb081e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
+25     e06471e   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
+25     e06471e   csc_top    final (ECO)   +0.282    0.000   +0.051    0            0        193,563 / 6600 x 1100
 26     1e85562+  csc_top    placement     +0.337    0.000   -1.169    not run      not run  port nets held, stopped by hand
 27     647e7ca+  csc_top    global route  +0.173    0.000   -0.009    0            not run  buffers at input pins
 27     647e7ca+  csc_top    ECO stage     +0.090    0.000   +0.050    0            0        flow estimate, not signed off
@@ -137,7 +139,9 @@ same database through the ECO stage of commit 7cb081e, with the tighter
 partition-facing bound, and its final row is sign-off's. Run 24 is make
 signoff from a clean checkout at commit 7cb081e: both rows are sign-off's,
 and both levels' databases are byte-identical to those of runs 18 and 23.
-Run 26 placed the top again in a worktree on commit 1e85562 with the port
+Run 25 is make signoff from a clean checkout at commit e06471e, release
+1.0: both rows are sign-off's (SIGNOFF PASS at both levels), and its
+databases are byte-identical to run 24's. Run 26 placed the top again in a worktree on commit 1e85562 with the port
 nets held through the place stage's repair, a change that was not kept,
 and was stopped by hand after placement. Run 27 rebuilt the top from the
 place stage in the same worktree with a buffer at each input pin (the

@@ -243,3 +243,23 @@ setup margin after the ECO stage is 0.21 ns less than run 24's, which was
 not looked into. The top's sign-off and the hand-off check were not run on
 run 27, so the miss at rdo_ready stays open until a sign-off run shows the
 view within 0.025 ns there.
+
+8. Run 25: make signoff at the release commit
+=============================================
+
+Run 25 ran make signoff in a fresh clone at commit e06471e, release 1.0,
+with an empty build folder and an empty HOME, with the record of run 24 in
+place. Both levels' final databases are byte-identical to run 24's, and
+both levels passed sign-off, the record included::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS csc_strip: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed
+    figures: ... setup_slack_ns=0.2824 hold_slack_ns=0.051218
+    SIGNOFF PASS csc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check was not applicable in the clone's folder. Its hand-off
+views, hand-off check, own checks and bus table were still running when
+this record was written, and their results are not recorded here; on the
+same databases in run 24 the own checks passed and the hand-off check
+failed at rdo_ready alone.

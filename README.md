@@ -17,7 +17,8 @@ csc_top (31 groups, lock, levels and record included) on the databases of
 run 24, which is make signoff from a clean checkout and an empty build
 folder at commit 7cb081e. Commit e06471e holds the same design and flow
 and adds only the sign-off record of run 24 and the pending list that
-follows from it. The project's own checks (scan shift, four-state reset,
+follows from it, and make signoff from a clean checkout at e06471e (run
+25) rebuilt the same databases and gave SIGNOFF PASS at both levels. The project's own checks (scan shift, four-state reset,
 flat timing in both modes at both corners, and the targets) passed on run
 24. One project check is open: the hand-off check finds the top's Liberty
 views 35 to 93 ps off its routed timing at rdo_ready against 25 ps,
