@@ -78,7 +78,14 @@ release bars (release 1.0), flat timing with every port register within
 plan's measured table (make bus-table, run 24) and the integration notes.
 
 Open: the hand-off check at rdo_ready (10 of the top's 72 figures, up to
-93 ps against 25 ps, run 24), whose fix changes the top's placement. The
+93 ps against 25 ps, run 24). Its fix, a buffer at each input pin in the
+top's place stage (commit 4639219), reached a final database in run 27
+(ECO setup +0.090 ns, hold +0.050 ns) and has not been through sign-off or
+the hand-off check. Weaknesses: no flow step makes a late register
+earlier (u_rebin2's stage-6 registers at +0.269 ns against the flat bar of
+0.300 ns, run 24), and why one reset pin of u_west_trim_station has no
+access point on the routed top is not known (the ECO stage's route probe
+works round it). The
 figures of the README, the bus table and the integration notes come from
 run 24 at commit 7cb081e unless a row names another run, and the bench
 figures from the RTL at commit 4aa6b3b.
