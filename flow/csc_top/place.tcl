@@ -253,11 +253,16 @@ unset_dont_touch $row_nets
 # rdo_ready drove 793 um of wire to a long-wire buffer, which the top's
 # Liberty view holds only as a lumped pin capacitance. Each input port whose
 # net does not end at one buffer within 20 um of its pin gets a buf_4 there.
+# The row ports already have their buffers above the partition pins.
+set row_ports [dict create]
+foreach net $row_nets {
+    dict set row_ports [get_full_name $net] 1
+}
 set core [$block getCoreArea]
 set port_buffers 0
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
-    if {[regexp {^row_(pixels|strobe)\[} $name]} continue
+    if {[dict exists $row_ports $name]} continue
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
