@@ -475,6 +475,14 @@ foreach iterm $sram_pins {
 # corner, and each partition pin to that arrival less its offset. Each pass
 # adds one buffer to every group still short: a clkdlybuf4s50 for a
 # coarse step, a clkbuf_2 for a fine one.
+#
+# Nothing later takes a delay cell back, so a coarse step goes in only where
+# the group lacks more than the cell gives. On run 28's routed wires a
+# clkdlybuf4s50 gave 0.78 to 0.95 ns and a clkbuf_2 0.16 to 0.27 ns. With the
+# coarse step at 0.45 ns the tree left u_rebin2's stage-6 group 0.25 ns and
+# u_rebin1/u_gate8 0.34 ns past the target, and after its tap balance the
+# ECO stage found u_rebin2's stage-6 registers 0.48 ns late against the
+# partitions.
 set_propagated_clock [all_clocks]
 update_arrivals
 
@@ -544,7 +552,7 @@ proc station_short {index} {
 # Delay cell for a shortfall in ns: a clkdlybuf4s50 for a coarse step, a
 # clkbuf_2 for a fine one, none within 0.07 ns.
 proc delay_cell {short} {
-    if {$short > 0.45} { return sky130_fd_sc_hd__clkdlybuf4s50_1 }
+    if {$short > 0.95} { return sky130_fd_sc_hd__clkdlybuf4s50_1 }
     if {$short > 0.07} { return sky130_fd_sc_hd__clkbuf_2 }
     return ""
 }
@@ -561,7 +569,7 @@ set shared {}
 for {set pass 0} {$pass < 16} {incr pass} {
     set inserted 0
     foreach index [lsort -integer -unique [dict values $pin_station]] {
-        if {[station_short $index] <= 0.45} continue
+        if {[station_short $index] <= 0.95} continue
         dict incr shared $index
         add_delay sky130_fd_sc_hd__clkdlybuf4s50_1 clk_det_local_${index}_buffer/A clk_det_local_${index}_buffer \
             clk_det_local_$index [dict get $shared $index]
