@@ -113,7 +113,7 @@ puts $tap_report "after\n[tap_table]"
 # u_trim_port0/pending outside the flat check's 0.300 ns, so the
 # partition-facing bound is 0.15 ns. A register this raises lands at most
 # one clkbuf_2 (0.15 to 0.18 ns) past -0.15 ns, so no register is made late
-# by more than about 0.03 ns; the step does not move late registers.
+# by more than about 0.03 ns. Late registers are moved first, as below.
 
 # Register clock pins of the paths found by a search. A path object lives
 # only until the next search, so each search is read before the next starts.
@@ -177,6 +177,80 @@ set facing_pins [facing_clock_pins]
 set register_sets [list \
     "port registers"     $port_pins   $port_pins  0.40 \
     "partition-facing"   $facing_pins $strip_pins 0.15]
+
+# ----------------------------------------------------------------------------
+# Late registers
+# ----------------------------------------------------------------------------
+# A delay cell cannot make a register earlier. In run 29 the tree's branch
+# clknet_2_2_0_clk_det_tap_2 reached a leaf in the bottom band below u_trim1
+# through the east end slot, not the gaps beside it, and carried 0.639 pF. Three registers below it were clocked 0.56 to
+# 0.75 ns after the mean, beyond sign-off's 0.5 ns and the flat check's
+# 0.3 ns. A register later than its bound at the slow corner therefore
+# moves to the clock leaf net within 250 um whose registers arrive nearest
+# the mean, behind the same clock gate, or ungated if it was ungated. The
+# flat frame reads about 0.06 ns earlier than this one, so the
+# partition-facing bound is 0.25 ns.
+proc clock_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return root }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} { return [$inst getName] }
+        if {![string match *clkbuf* $master] && ![string match *clkdlybuf* $master]} { return root }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return root }
+    }
+}
+
+proc pin_place {pin} {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaf_pins [lmap pin [all_registers -clock clk_det -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_strip* $name]} continue
+    set name
+}]
+set late_bounds [dict create "port registers" 0.40 "partition-facing" 0.25]
+set late_moved 0
+foreach {label pins reference bound} $register_sets {
+    dict for {pin offset} [register_offsets $pins $reference ss_100C_1v60] {
+        if {$offset <= [dict get $late_bounds $label] || [string match u_strip* $pin]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set root [clock_root [$iterm getNet]]
+        set shift [expr {$offset - [register_arrival $pin ss_100C_1v60]}]
+        lassign [pin_place $pin] x y
+        set best_net ""
+        set best_offset $offset
+        foreach other $leaf_pins {
+            set other_iterm [sta::sta_to_db_pin [get_pins $other]]
+            set net [$other_iterm getNet]
+            if {$net eq [$iterm getNet]} continue
+            lassign [pin_place $other] other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) > 250 * $tap_dbu} continue
+            if {[clock_root $net] ne $root} continue
+            set candidate [expr {[register_arrival $other ss_100C_1v60] + $shift}]
+            if {abs($candidate) < abs($best_offset) && $candidate > -0.10} {
+                set best_net $net
+                set best_offset $candidate
+            }
+        }
+        if {$best_net eq ""} {
+            puts $tap_report [format "%s %s %+.3f ns late, no earlier leaf within 250 um" $label [file dirname $pin] $offset]
+            continue
+        }
+        set old_net [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $best_net
+        puts $tap_report [format "%s %s %+.3f ns late, moved from %s to %s (%+.3f ns)" \
+            $label [file dirname $pin] $offset $old_net [$best_net getName] $best_offset]
+        incr late_moved
+        sta::worst_slack_cmd max
+    }
+}
+puts $tap_report "registers moved to an earlier leaf: $late_moved"
 
 set clock_added 0
 for {set pass 0} {$pass < 6} {incr pass} {
