@@ -360,8 +360,7 @@ dead-time slot from strip 3's strobe output".
        in run 22, since the balance's own frame stood 0.063 ns later than
        the flat one; with a partition-facing bound of 0.15 ns every port
        register is within 0.269 ns of the flat mean (check-flat, runs 23
-       and 24, pass); no step makes a late register earlier, and u_rebin2's
-       stage-6 registers stand at +0.269 ns
+       and 24, pass); late registers and their fix are SR-28
    * - SR-19
      - The 516 row ports drove their partition pins with no top-level buffer
        (sign-off port_buffers, run 9).
@@ -467,6 +466,27 @@ dead-time slot from strip 3's strobe output".
        does for the row ports. Holding the port nets through the place
        stage's own repair left rdo_ready as it was (run 26).
      - make handoff's check
-     - open: 29 pin buffers, setup +0.173 ns at global route and +0.090
-       ns after the ECO stage (run 27); not yet through sign-off and the
-       hand-off check
+     - pass: 29 pin buffers (run 27); rdo_ready within 0.001 ns and the
+       top's worst figure 0.003 to 0.004 ns in runs 28, 29 and 31; not yet
+       in a make signoff run that also passes sign-off
+   * - SR-28
+     - No step of the flow made a late register earlier. With the pin
+       buffers the tree changed, and two causes left registers late at the
+       slow corner (make signoff, run 28): the tree stage's coarse delay
+       cell (0.78 to 0.95 ns routed, taken above a 0.45 ns shortfall) left
+       u_rebin2's stage-6 group 0.387 ns from the flat mean, and the branch
+       clknet_2_2_0_clk_det_tap_2, routed round the SRAM row through the
+       east end slot (0.639 pF), left u_west_trim_station/bus_out[25]
+       0.577 ns from the port register mean against sign-off's 0.5 ns.
+     - moderate
+     - The coarse cell only above a 0.95 ns shortfall (commit 96812c2).
+       The ECO stage moves a port register later than 0.40 ns, or a
+       partition-facing one later than 0.25 ns, to the clock leaf within
+       250 um that arrives nearest the mean, behind the same gate (commit
+       bb0d3e6). The branch's detour itself is not removed.
+     - sign-off's port skew; check-flat's port register offsets
+     - run 29: u_rebin2's stage-6 group +0.26 ns in the ECO frame, but
+       port skew 0.806 ns and check-flat 0.538 ns (u_rebin3/valid6), both
+       on the branch; run 31: 23 registers moved, port skew 0.357 ns,
+       check-flat pass with every port register within 0.267 ns; make
+       signoff from a clean checkout at bb0d3e6 not yet run

@@ -72,9 +72,12 @@ at ss_100C_1v60 (22 ps). On run 24's databases the partition's 54 and 62
 of the top's are within it, and rdo_ready's 10 are not: its view is 35 to
 93 ps pessimistic for setup and as much optimistic for hold, since its
 pin drives 793 um of wire to its first buffer and the view holds it as a
-lumped pin capacitance of 0.163 pF. Until the place stage puts a buffer
-at that pin, the chip should time rdo_ready from the flat netlist
-and SPEF, or add 0.1 ns of hold margin to it. The input arcs are exact only for a driver with
+lumped pin capacitance of 0.163 pF. With release 1.0's views, the chip
+should time rdo_ready from the flat netlist and SPEF, or add 0.1 ns of hold
+margin to it. The place stage now puts a buf_4 at that pin (commit
+4639219), and on the databases of runs 28, 29 and 31 all 126 figures were
+within the tolerance, rdo_ready within 0.001 ns and the top's worst at
+0.004 ns. The input arcs are exact only for a driver with
 buf_4's slew. With an ideal input edge rdo_ready differed by 81 ps at
 tt_025C_1v80, so a chip driver of very different strength should time that
 port from the flat netlist and SPEF. The partition's views still include
@@ -257,9 +260,9 @@ shifted a walking 1 and a walking 0 through every chain without a mismatch.
 10. Open items
 ==============
 
-Both levels are signed off at release 1.0 (run 24). The item that still
-stands against the block is listed in the following table with the run
-that measured it. Run 9's misses, those of runs 14a and 14b (clock slew,
+Both levels are signed off at release 1.0 (run 24). The items that still
+stand against the block are listed in the following table with the run
+that measured them. Run 9's misses, those of runs 14a and 14b (clock slew,
 clk_ahb port skew, the long nets' slew, setup on the half-cycle trim read
 and flat timing's clock offset at u_rebin1/valid6) and run 22's flat
 clock offset at u_trim_port0/pending are closed in runs 16c to 24.
@@ -268,8 +271,12 @@ clock offset at u_trim_port0/pending are closed in runs 16c to 24.
 Item                            Figure                                                      Run
 ==============================  ==========================================================  =========
 rdo_ready in the top's views    35 to 93 ps off the routed timing against 25 ps, at all     run 24
-                                three corners: the pin drives 793 um of wire to the
-                                port's first buffer
+                                three corners in release 1.0: the pin drives 793 um of
+                                wire to the port's first buffer; within 1 ps since the
+                                pin buffer, not yet in a signed-off release
+Top after the pin buffers       every sign-off group but record and every project check     run 31
+                                pass (port skew 0.357 ns, setup +0.085 ns, hold +0.021
+                                ns); make signoff from a clean checkout not yet run
 ==============================  ==========================================================  =========
 
 The views that make handoff writes come from whatever final database the

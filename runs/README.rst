@@ -79,6 +79,12 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 26     1e85562+  csc_top    placement     +0.337    0.000   -1.169    not run      not run  port nets held, stopped by hand
 27     647e7ca+  csc_top    global route  +0.173    0.000   -0.009    0            not run  buffers at input pins
 27     647e7ca+  csc_top    ECO stage     +0.090    0.000   +0.050    0            0        flow estimate, not signed off
+28     d8a8f9e   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
+28     d8a8f9e   csc_top    final (ECO)   +0.079    0.000   +0.046    0            0        195,530 / 6600 x 1100
+29     96812c2   csc_top    global route  -0.028    -0.028  -0.276    0            not run  run 28's placement, new balance
+29     96812c2   csc_top    final (ECO)   +0.080    0.000   +0.050    0            0        196,850 / 6600 x 1100
+30     96812c2   both       stopped       n/a       n/a     n/a       not run      not run  stopped by hand in the partition
+31     bb0d3e6   csc_top    final (ECO)   +0.085    0.000   +0.021    0            0        196,800 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -146,7 +152,17 @@ nets held through the place stage's repair, a change that was not kept,
 and was stopped by hand after placement. Run 27 rebuilt the top from the
 place stage in the same worktree with a buffer at each input pin (the
 change of commit 4639219); its rows are the flow's estimates at global
-route and after the ECO stage, and its sign-off was not run.
+route and after the ECO stage, and its sign-off was not run. Run 28 is make
+signoff from a clean checkout at commit d8a8f9e, with the pin buffers:
+both rows are sign-off's. Run 29 took run 28's placement through the tree
+stage of commit 96812c2 and on to a final database by make in a worktree
+copy of run 28's build; its global route row is the flow's estimate and its
+final row sign-off's. Run 30, make signoff from a clean checkout at
+96812c2, was stopped by hand once run 29's ECO stage showed its late
+registers. Run 31 took run 29's routed database through the ECO stage of
+commit bb0d3e6 (run with comment text that differs from the commit's,
+the code identical) and the finish stage the same way, and its row is
+sign-off's.
 
 2. Records
 ==========
@@ -186,6 +202,9 @@ route and after the ECO stage, and its sign-off was not run.
 - run23_release.rst: the flat port register bar, make signoff from a
   clean checkout at commit 7cb081e, the record, the release runs and the
   hand-off check's miss at rdo_ready.
+- run28_late_registers.rst: make signoff with the pin buffers, the two
+  causes of late registers, the tree's coarse step and the ECO stage's move
+  of late registers to an earlier leaf (runs 28 to 31).
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
   top of run 24, routed; csc_strip_placed.png and csc_strip_routed.png:
   the partition of run 13. All four are written by make pictures and make

@@ -20,14 +20,22 @@ and adds only the sign-off record of run 24 and the pending list that
 follows from it, and make signoff from a clean checkout at e06471e (run
 25) rebuilt the same databases and gave SIGNOFF PASS at both levels. The project's own checks (scan shift, four-state reset,
 flat timing in both modes at both corners, and the targets) passed on run
-24. One project check is open: the hand-off check finds the top's Liberty
-views 35 to 93 ps off its routed timing at rdo_ready against 25 ps,
-because that port's pin drives 793 um of wire to its first buffer; the row in
-signoff/pending gives the cause and the fix, and make signoff in run 24
-ended with status 1 on it. After the release, the top's place stage puts
-a buffer at each input pin whose net does not end at one beside it (run
-27, to a final database, not signed off); make signoff has not been run
-with that change. The RTL was frozen at commit 38a6b42 and
+24. In release 1.0 the hand-off check finds the top's Liberty views 35 to
+93 ps off its routed timing at rdo_ready against 25 ps, because that
+port's pin drives 793 um of wire to its first buffer, and make signoff in
+run 24 ended with status 1 on it.
+
+Since the release, the top's place stage puts a buffer at each input pin
+(commit 4639219), the tree stage takes its coarse delay cell only where a
+group lacks more than that cell gives (96812c2), and the ECO stage moves a
+late port or partition-facing register to an earlier clock leaf nearby
+(bb0d3e6). make signoff at d8a8f9e (run 28) passed the hand-off check but
+failed sign-off's port register bar (0.577 ns against 0.5) and check-flat
+(0.387 ns against 0.300). Run 31, the top from run 29's routed database
+through the ECO stage of bb0d3e6, passes every sign-off group but record
+and every project check, the hand-off check included. make signoff from a
+clean checkout has not been run at bb0d3e6, so the record and a new
+release are still to come, and the row in signoff/pending says so. The RTL was frozen at commit 38a6b42 and
 changed once since, for the detector reset stations (commit 4aa6b3b), on
 flat timing's evidence.
 
@@ -77,15 +85,18 @@ release bars (release 1.0), flat timing with every port register within
 0.269 ns of the flat mean, the hand-off views with their manifest, the bus
 plan's measured table (make bus-table, run 24) and the integration notes.
 
-Open: the hand-off check at rdo_ready (10 of the top's 72 figures, up to
-93 ps against 25 ps, run 24). Its fix, a buffer at each input pin in the
-top's place stage (commit 4639219), reached a final database in run 27
-(ECO setup +0.090 ns, hold +0.050 ns) and has not been through sign-off or
-the hand-off check. Weaknesses: no flow step makes a late register
-earlier (u_rebin2's stage-6 registers at +0.269 ns against the flat bar of
-0.300 ns, run 24), and why one reset pin of u_west_trim_station has no
-access point on the routed top is not known (the ECO stage's route probe
-works round it). The
+Open: release 1.0's views miss the hand-off check at rdo_ready (10 of the
+top's 72 figures, up to 93 ps against 25 ps, run 24). At commit bb0d3e6
+the fixes above pass by hand (run 31: port skew 0.357 ns, setup +0.085
+ns, hold +0.021 ns, every port register within 0.267 ns of the flat mean,
+the top's views within 3 ps), but make signoff from a clean checkout, the
+record and a release at that commit have not been run. Weaknesses: the
+tree branch clknet_2_2_0_clk_det_tap_2 still detours round the SRAM row
+(0.639 pF), and the registers below it that are not on port or partition
+paths stay 0.5 to 0.7 ns late; the ECO stage's hold margin after the
+route fell to +0.021 ns in run 31; and why one reset pin of
+u_west_trim_station has no access point on the routed top is not known
+(the ECO stage's route probe works round it). The
 figures of the README, the bus table and the integration notes come from
 run 24 at commit 7cb081e unless a row names another run, and the bench
 figures from the RTL at commit 4aa6b3b.
