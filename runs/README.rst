@@ -206,7 +206,7 @@ sign-off's.
   causes of late registers, the tree's coarse step and the ECO stage's move
   of late registers to an earlier leaf (runs 28 to 31).
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
-  top of run 24, routed; csc_strip_placed.png and csc_strip_routed.png:
+  top of run 31, routed; csc_strip_placed.png and csc_strip_routed.png:
   the partition of run 13. All four are written by make pictures and make
   picture-routed.
 - signoff.csv: the figures of both levels' sign-off runs on run 24's

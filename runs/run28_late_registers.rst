@@ -173,10 +173,13 @@ checks passed on run 31 with run 28's partition::
     FLAT PASS: 2 modes at 2 corners
     TARGETS PASS
 
-Hold after the ECO stage fell from +0.051 to +0.021 ns, since the moved
-registers' new clock wires were estimated before the route. It stays
-positive at sign-off and in flat timing (+0.035 ns), and was not looked
-into further. The bus table was not written again from run 31.
+Hold after the ECO stage fell from +0.051 to +0.021 ns. The moved
+registers' new clock wires had no extracted parasitics when hold was
+repaired, which may be the cause; that was not checked. Sign-off's
+worst hold path ends at u_rebin3/energy6[4], one of the moved registers.
+Hold stays positive at sign-off and in flat timing (+0.035 ns), and was
+not looked into further. The layout picture runs/csc_top_routed.png is
+run 31's final database. The bus table was not written again from run 31.
 
 5. Not run
 ==========

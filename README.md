@@ -9,7 +9,7 @@ against four thresholds and counts it in one of six 512 x 32 SRAMs, and reads
 the histograms out on a 64-bit stream at the end of each frame. Trims and
 thresholds are written over a 32-bit AHB-Lite slave.
 
-![csc_top routed, run 24](runs/csc_top_routed.png)
+![csc_top routed, run 31](runs/csc_top_routed.png)
 
 Release 1.0 is commit e06471e, and both levels are signed off there:
 `signoff run --release` gave SIGNOFF PASS at csc_strip (29 groups) and at
@@ -44,19 +44,21 @@ flat timing's evidence.
 The targets of the requirements are compared with the measured results in
 the following table. Routed figures are sign-off's, with its own
 extraction and 5% derates. The SRAM has only a typical timing view, so
-every path through it is an estimate. Runs are listed in
+every path through it is an estimate. The csc_top rows give run 31 (commit
+bb0d3e6, built by hand, not signed off for want of its record) and, in
+parentheses, run 24 of release 1.0. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | csc_strip setup, ss_100C_1v60, routed | >= 0 | +0.117 ns from a clean checkout | run 24 (and 18) |
 | csc_strip hold, routed | >= 0 | +0.057 ns | run 24 (and 18) |
-| csc_top setup, every corner and mode, routed | >= 0 | +0.282 ns (clk_det, func, ss_100C_1v60) | run 24 |
-| csc_top hold, every corner and mode, routed | >= 0 | +0.051 ns (ff_n40C_1v95) | run 24 |
-| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 134.5 ps at the worst pin | run 24 |
-| csc_top port registers, clock arrival | within 0.5 ns (clk_det, with macros) and 0.667 ns (clk_ahb) of the mean | clk_det 0.452 ns, a late one the balance cannot move (0.5018 ns in run 17); clk_ahb 0.182 ns | runs 24, 17 |
+| csc_top setup, every corner and mode, routed | >= 0 | +0.085 ns (clk_det, func, ss_100C_1v60; +0.282 ns) | runs 31, 24 |
+| csc_top hold, every corner and mode, routed | >= 0 | +0.021 ns (ff_n40C_1v95; +0.051 ns) | runs 31, 24 |
+| csc_top clock slew, tt_025C_1v80 | at most 150 ps | 134.0 ps at the worst pin (134.5 ps) | runs 31, 24 |
+| csc_top port registers, clock arrival | within 0.5 ns (clk_det, with macros) and 0.667 ns (clk_ahb) of the mean | clk_det 0.357 ns with late registers moved to an earlier leaf (0.452 ns; 0.806 ns in run 29 without the move); clk_ahb 0.080 ns (0.182 ns) | runs 31, 24, 29 |
 | csc_top slew, ss_100C_1v60 | at most 1.5 ns | 0 pins over with the ECO stage's long-net buffers (2.42 ns at 35 pins in run 14b) | runs 24, 14b |
-| Flat timing, both levels, extracted | met, port registers within 0.300 ns of the mean clock | setup +0.131 ns, hold +0.051 ns; every port register within 0.269 ns | check-flat, run 24 |
+| Flat timing, both levels, extracted | met, port registers within 0.300 ns of the mean clock | setup +0.085 ns, hold +0.035 ns, every port register within 0.267 ns (+0.131 ns, +0.051 ns, 0.269 ns) | check-flat, runs 31, 24 |
 | Lone-event latency | at most 14 cycles, equal in all strips | 13 (rows 0 to 14), 14 (row 15), equal in all strips | test=latency, test=workload |
 | Shutter latency | within 4 cycles, all strips in one cycle | 4, four chains of their own | test=shutter, check-targets |
 | Throughput | 1 event per strip per cycle | 1.000 | test=workload |
@@ -68,7 +70,7 @@ every path through it is an estimate. Runs are listed in
 | Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 24 |
 | Top's own logic | planned 9,000 cells | 11,885 cells synthesized | run 24 |
 | Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | doc/plan.rst, section 6.2 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.517% on its worst rail, partition 0.008% | run 24 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.518% on its worst rail (0.517%), partition 0.008% | runs 31, 24 |
 | Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | run 24 |
 | Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | run 24 |
 
@@ -94,12 +96,15 @@ record and a release at that commit have not been run. Weaknesses: the
 tree branch clknet_2_2_0_clk_det_tap_2 still detours round the SRAM row
 (0.639 pF), and the registers below it that are not on port or partition
 paths stay 0.5 to 0.7 ns late; the ECO stage's hold margin after the
-route fell to +0.021 ns in run 31; and why one reset pin of
+route fell to +0.021 ns in run 31, on a path into u_rebin3/energy6[4],
+one of the moved registers; and why one reset pin of
 u_west_trim_station has no access point on the routed top is not known
-(the ECO stage's route probe works round it). The
-figures of the README, the bus table and the integration notes come from
-run 24 at commit 7cb081e unless a row names another run, and the bench
-figures from the RTL at commit 4aa6b3b.
+(the ECO stage's route probe works round it). The layout picture and the
+csc_top rows of the target table come from run 31 at commit bb0d3e6, with
+release 1.0's figures beside them. The other figures of the README, the
+bus table and the integration notes come from run 24 at commit 7cb081e
+unless a row names another run, and the bench figures from the RTL at
+commit 4aa6b3b.
 
 ## Tools
 
