@@ -551,8 +551,9 @@ proc station_short {index} {
 
 # Delay cell for a shortfall in ns: a clkdlybuf4s50 for a coarse step, a
 # clkbuf_2 for a fine one, none within 0.07 ns.
+set coarse_step 0.95
 proc delay_cell {short} {
-    if {$short > 0.95} { return sky130_fd_sc_hd__clkdlybuf4s50_1 }
+    if {$short > $::coarse_step} { return sky130_fd_sc_hd__clkdlybuf4s50_1 }
     if {$short > 0.07} { return sky130_fd_sc_hd__clkbuf_2 }
     return ""
 }
@@ -569,7 +570,7 @@ set shared {}
 for {set pass 0} {$pass < 16} {incr pass} {
     set inserted 0
     foreach index [lsort -integer -unique [dict values $pin_station]] {
-        if {[station_short $index] <= 0.95} continue
+        if {[station_short $index] <= $coarse_step} continue
         dict incr shared $index
         add_delay sky130_fd_sc_hd__clkdlybuf4s50_1 clk_det_local_${index}_buffer/A clk_det_local_${index}_buffer \
             clk_det_local_$index [dict get $shared $index]

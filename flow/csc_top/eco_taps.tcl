@@ -174,22 +174,23 @@ proc register_offsets {pins reference corner} {
 
 set port_pins   [port_clock_pins]
 set facing_pins [facing_clock_pins]
+# Label, pins, reference pins, early and late bound in ns
 set register_sets [list \
-    "port registers"     $port_pins   $port_pins  0.40 \
-    "partition-facing"   $facing_pins $strip_pins 0.15]
+    "port registers"     $port_pins   $port_pins  0.40 0.40 \
+    "partition-facing"   $facing_pins $strip_pins 0.15 0.25]
 
 # ----------------------------------------------------------------------------
 # Late registers
 # ----------------------------------------------------------------------------
 # A delay cell cannot make a register earlier. In run 29 the tree's branch
 # clknet_2_2_0_clk_det_tap_2 reached a leaf in the bottom band below u_trim1
-# through the east end slot, not the gaps beside it, and carried 0.639 pF. Three registers below it were clocked 0.56 to
-# 0.75 ns after the mean, beyond sign-off's 0.5 ns and the flat check's
-# 0.3 ns. A register later than its bound at the slow corner therefore
-# moves to the clock leaf net within 250 um whose registers arrive nearest
-# the mean, behind the same clock gate, or ungated if it was ungated. The
-# flat frame reads about 0.06 ns earlier than this one, so the
-# partition-facing bound is 0.25 ns.
+# through the east end slot, not the gaps beside it, and carried 0.639 pF.
+# Three registers below it were clocked 0.56 to 0.75 ns after the mean,
+# beyond sign-off's 0.5 ns and the flat check's 0.3 ns. A register later
+# than its bound at the slow corner therefore moves to the clock leaf net
+# within 250 um whose registers arrive nearest the mean, behind the same
+# clock gate, or ungated if it was ungated. The flat frame reads about
+# 0.06 ns earlier than this one, so the partition-facing bound is 0.25 ns.
 proc clock_root {net} {
     while 1 {
         set driver [$net getFirstOutput]
@@ -213,11 +214,11 @@ set leaf_pins [lmap pin [all_registers -clock clk_det -clock_pins] {
     if {[string match u_strip* $name]} continue
     set name
 }]
-set late_bounds [dict create "port registers" 0.40 "partition-facing" 0.25]
+set late_reach 250
 set late_moved 0
-foreach {label pins reference bound} $register_sets {
+foreach {label pins reference early_bound late_bound} $register_sets {
     dict for {pin offset} [register_offsets $pins $reference ss_100C_1v60] {
-        if {$offset <= [dict get $late_bounds $label] || [string match u_strip* $pin]} continue
+        if {$offset <= $late_bound || [string match u_strip* $pin]} continue
         set iterm [sta::sta_to_db_pin [get_pins $pin]]
         set root [clock_root [$iterm getNet]]
         set shift [expr {$offset - [register_arrival $pin ss_100C_1v60]}]
@@ -229,7 +230,7 @@ foreach {label pins reference bound} $register_sets {
             set net [$other_iterm getNet]
             if {$net eq [$iterm getNet]} continue
             lassign [pin_place $other] other_x other_y
-            if {abs($other_x - $x) + abs($other_y - $y) > 250 * $tap_dbu} continue
+            if {abs($other_x - $x) + abs($other_y - $y) > $late_reach * $tap_dbu} continue
             if {[clock_root $net] ne $root} continue
             set candidate [expr {[register_arrival $other ss_100C_1v60] + $shift}]
             if {abs($candidate) < abs($best_offset) && $candidate > -0.10} {
@@ -238,7 +239,8 @@ foreach {label pins reference bound} $register_sets {
             }
         }
         if {$best_net eq ""} {
-            puts $tap_report [format "%s %s %+.3f ns late, no earlier leaf within 250 um" $label [file dirname $pin] $offset]
+            puts $tap_report [format "%s %s %+.3f ns late, no earlier leaf within %d um" \
+                $label [file dirname $pin] $offset $late_reach]
             continue
         }
         set old_net [[$iterm getNet] getName]
@@ -255,9 +257,9 @@ puts $tap_report "registers moved to an earlier leaf: $late_moved"
 set clock_added 0
 for {set pass 0} {$pass < 6} {incr pass} {
     set changed 0
-    foreach {label pins reference bound} $register_sets {
+    foreach {label pins reference early_bound late_bound} $register_sets {
         dict for {pin offset} [register_offsets $pins $reference ss_100C_1v60] {
-            if {$offset >= -$bound || [string match u_strip* $pin]} continue
+            if {$offset >= -$early_bound || [string match u_strip* $pin]} continue
             set register [file dirname $pin]
             lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
             set name [string map {/ _ \\ {} [ {} ] {} $ {}} $register]_eco_clock_$clock_added
@@ -272,7 +274,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
     if {!$changed} break
 }
-foreach {label pins reference bound} $register_sets {
+foreach {label pins reference early_bound late_bound} $register_sets {
     foreach corner [dict keys $tap_latency] {
         set offsets [dict values [register_offsets $pins $reference $corner]]
         puts $tap_report [format "%s: %d registers, offsets %+.3f to %+.3f ns at %s" $label [llength $pins] \
