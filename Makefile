@@ -111,4 +111,5 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k check-own CHECK_STRIP_ODB=$(STRIP_DIR)/final.odb CHECK_TOP_ODB=$(TOP_DIR)/final.odb || status=1; \
 	$(MAKE) bus-table || status=1; \
+	$(MAKE) timing-tables || status=1; \
 	exit $$status

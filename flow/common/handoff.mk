@@ -152,3 +152,15 @@ BUS_TABLE    ?= doc/bus_table.rst
 bus-table:
 	BUS_TOP_ODB=$(BUS_TOP_ODB) BUS_FLAT_DIR=$(BUS_FLAT_DIR) BUS_TABLE=$(BUS_TABLE) BUS_RUN="$(HANDOFF_RUN)" \
 	    taskset -c $(HANDOFF_CPUS) openroad -python -no_init -exit checks/bus_table.py
+
+# ----------------------------------------------------------------------------
+# Timing tables
+# ----------------------------------------------------------------------------
+# The five worst setup and hold paths of each level, split into cells,
+# wires, SRAM and partition arcs, and the clock insertion delay at all three
+# corners, from signoff run's netlists and SPEF. The run records and the
+# integration notes quote build/tables/timing_tables.txt.
+.PHONY: timing-tables
+
+timing-tables:
+	CPUS=$(CHECK_CPUS) flow/common/tables.sh
