@@ -25,7 +25,8 @@ TOTAL = re.compile(r"^\s*(-?\d+\.\d+)\s+(data arrival time|data required time|sl
 
 LAUNCH_NOTES = ("clock network delay", "clock source latency", "input external delay")
 CAPTURE_NOTES = ("clock network delay", "clock source latency", "clock uncertainty",
-                 "clock reconvergence pessimism", "output external delay", "library ")
+                 "clock reconvergence pessimism", "output external delay", "library ",
+                 "time borrowed from endpoint")
 EDGE_NOTES = ("clock ", "max_delay", "min_delay")
 
 
@@ -74,6 +75,8 @@ def parse(block):
         if total:
             if total.group(2) == "data arrival time":
                 side = "capture"
+            elif total.group(2).startswith("slack"):
+                break  # a latch's time borrowing summary follows
             continue
         pin = PIN.match(line)
         if pin:
@@ -109,6 +112,8 @@ def parse(block):
                 path[side] += delay
             elif what.endswith("external delay"):
                 path["external"] += delay
+            elif what.startswith("time borrowed"):
+                path["borrowed"] = path.get("borrowed", 0.0) + delay
             elif what.startswith("library "):
                 path["library"] += delay
                 if part(end_cell) != "cell":
