@@ -13,9 +13,10 @@ own findings. Each row gives the fix now in the Selenite-CSC plan, or the
 reason for none, and the testbench run or flow run that covers it. A row
 stays open until its test or run has passed.
 
-The bench results are those of the ten testbench runs on the RTL, all of
-which pass, and the sign-off bench check passed at the commit "Take the
-dead-time slot from strip 3's strobe output".
+Every status is that of run 35, make signoff from a clean checkout for
+release 1.2, unless a row names another run. Its sign-off ran the bench's
+twelve runs on the RTL and on both levels' netlists, and passed at both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,7 @@ dead-time slot from strip 3's strobe output".
        row slots count as dead time (plan, section 4.4).
      - test=frames, with shutter-low pulses of 1, 3 and 8 cycles and a
        reopening during the readout
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-2
      - Events qualified by the shutter at the completing row. On opening, a
        row captured while closed is counted, and on closing the last open
@@ -49,7 +50,7 @@ dead-time slot from strip 3's strobe output".
        when the winner's row has the bit high (plan, section 3.2).
      - test=shutter, sweeping the shutter edges over a row slot with
        winners in the first and last rows of a frame, in all four strips
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-3
      - Row 15 evaluated at the next row 0. A lone row 15 event lands 22
        cycles after its completing capture, and is lost when the shutter
@@ -57,10 +58,10 @@ dead-time slot from strip 3's strobe output".
      - serious
      - Row 15 is evaluated one cycle after row 14 with a zero row below, and
        its write takes edge 14 (plan, sections 3.2 and 4.2).
-     - test=latency, lone events in rows 0 and 15 and columns 0, 7, 8 and
-       15 of every strip, 13 cycles for rows 0 to 14 and 14 for row 15,
-       equal in all strips
-     - pass
+     - test=latency, lone events in rows 0 and 15 and columns 0, 7, 8
+       and 15 of every strip, 13 cycles for rows 0 to 14 and 14 for row
+       15, equal in all strips
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-4
      - Strip-major readout sends 256 beats in a row from one histogram,
        each needing two reads and two clears, so a frame takes 2,048 cycles
@@ -71,7 +72,7 @@ dead-time slot from strip 3's strobe output".
      - test=readout, no beat lost or repeated with rdo_ready toggling or
        held low, and test=workload, readout_cycles 1,024 with rdo_ready
        high
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-5
      - A detector reset alone in mid-frame restarts the row index but not
        the matrix, so every later pixel index is wrong, and the stream's
@@ -79,9 +80,9 @@ dead-time slot from strip 3's strobe output".
      - serious
      - rst_det_n also restarts the matrix scan (the Selenite-CSC interface
        specification, section 8.1), and rdo_last marks a frame's last beat.
-     - test=resets, with rst_det_n alone in mid-frame and mid-readout and a
-       correct frame after it, rdo_last checked in every run
-     - pass
+     - test=resets, with rst_det_n alone in mid-frame and mid-readout
+       and a correct frame after it, rdo_last checked in every run
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-6
      - Below 16 columns per cycle the second pass reaches the event
        register one edge later and takes the lone event past the bound.
@@ -89,9 +90,9 @@ dead-time slot from strip 3's strobe output".
      - The setting is 16 columns per cycle and no station is placed on the
        event path, so the bound holds without merging rebin stages (plan,
        section 4.2).
-     - test=latency at 16 columns per cycle, the chosen setting, 13 cycles
-       for rows 0 to 14 and 14 for row 15 in every column
-     - pass
+     - test=latency at 16 columns per cycle, the chosen setting, 13
+       cycles for rows 0 to 14 and 14 for row 15 in every column
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-7
      - Strobes not in one cycle. A strip takes its neighbour's stale edge
        pixel and one photon at the boundary is counted as two winners.
@@ -99,9 +100,9 @@ dead-time slot from strip 3's strobe output".
      - Strobes are required in one cycle, each exchange carries the
        sender's strobe, and a mismatch sets a sticky ERRORS bit and
        suppresses events in that edge column (plan, section 3.1).
-     - test=boundary, one strobe a cycle late at each boundary, no double
-       count, the bit set and read over AHB-Lite
-     - pass
+     - test=boundary, one strobe a cycle late at each boundary, no
+       double count, the bit set and read over AHB-Lite
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-8
      - Top met4 straps over the SRAMs and partitions short or miss the
        macro rings, because met4 is blocked over 98% of each SRAM and over
@@ -110,12 +111,11 @@ dead-time slot from strip 3's strobe output".
      - Top met4 straps only over the top's own cells and channels, and met5
        joins the SRAM ring edges and partition straps by via4 (plan,
        section 7).
-     - top sign-off of runs 8 and 9: grid (7 of 7), routing (no short or
-       open) and macros pass with the SRAMs and partitions connected. LVS
-       passed 10 of 11 items and failed on the partition's cell in the top
-       GDS, where the platform's copies of the cells merged with the kit's.
-       The top's stream now takes the kit's cells, not yet run
-     - open (LVS)
+     - top sign-off's grid, routing, macros and lvs with the SRAMs and
+       partitions connected
+     - pass (run 35); LVS failed in runs 8 and 9 on the partition's cell
+       in the top GDS until the top's stream took the kit's cells
+       (SR-23)
    * - DR-9
      - The west SRAM row was sized without end slots. After three SRAMs and
        two 60 um gaps only about 71 um was left for the pin slots at both
@@ -124,10 +124,9 @@ dead-time slot from strip 3's strobe output".
      - Outline 6,600 x 1,100 um with a west group of 2,289.3 um including
        60 um end slots, and the port 1 address pins counted in the channel
        budgets (plan, section 6).
-     - the floorplan check in CI passes (SRAM gaps and end slots), and
-       the top's global routes of runs 5 and 8 end with no overflowed
-       gcell
-     - pass
+     - the floorplan check in CI (SRAM gaps and end slots) and the top's
+       global route
+     - pass (CI; run 35: no overflowed gcell)
    * - DR-10
      - The bin rules disagree when the offsets reorder the thresholds
        (T0 = 471, T1 = 428, energy 435).
@@ -135,25 +134,26 @@ dead-time slot from strip 3's strobe output".
      - One rule. No threshold reached means not counted, otherwise the
        highest k reached (the Selenite-CSC interface specification,
        section 5).
-     - test=binning, with reordered effective thresholds in the bench and
-       the model
-     - pass
+     - test=binning, with reordered effective thresholds in the bench
+       and the model
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - DR-11
      - clk_ahb held to 0.33 ns setup uncertainty in shift mode, below the
        fabric's 0.67 ns.
      - minor
      - 0.67 ns on clk_ahb in every mode (plan, section 2.1).
-     - the locked limits hold 0.67 ns on clk_ahb in every mode, and the
-       sign-off sdc check passed in shift mode in the early run
-     - pass
+     - the locked limits hold 0.67 ns on clk_ahb in every mode; sign-
+       off's sdc check in shift mode
+     - pass (run 35)
    * - SR-1
      - Outer strobe inputs tied to zero flag every row as a mismatch, so the
        matrix's first and last columns never count.
      - serious
      - The outer strobe inputs are looped back from the same partition's
        strobe outputs (plan, section 3.1).
-     - test=boundary, the outermost columns count and set no mismatch bit
-     - pass
+     - test=boundary, the outermost columns count and set no mismatch
+       bit
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-2
      - One late strobe. The flag that blocks the edge column lasts one slot
        only, so the photon can still be counted twice in the windows of the
@@ -161,9 +161,9 @@ dead-time slot from strip 3's strobe output".
      - serious
      - The mismatch flag travels with the captured row and suppresses edge
        events in every window that contains it (plan, section 3.1).
-     - test=boundary, strip 0's strobe late for row 5 with pixels 100 and
-       90 across the boundary
-     - pass
+     - test=boundary, strip 0's strobe late for row 5 with pixels 100
+       and 90 across the boundary
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-3
      - The first strobe can come while the detector domain is still in
        reset and be lost, which shifts every later row index.
@@ -172,7 +172,7 @@ dead-time slot from strip 3's strobe output".
        rises (the Selenite-CSC interface specification, section 8.1).
      - test=resets, with the first strobe 8 cycles after the release at
        four phases of clk_det
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-4
      - A shutter fall during a readout or the clear sweep had no frame of
        its own.
@@ -180,7 +180,7 @@ dead-time slot from strip 3's strobe output".
      - Pending falls are counted, and each gives one all-zero frame (plan,
        section 4.6).
      - test=pending, with the readout stalled by rdo_ready
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-5
      - A detector reset can cut an event's trim read inside the SRAM's
        setup window and corrupt the trim word.
@@ -189,7 +189,7 @@ dead-time slot from strip 3's strobe output".
        again (the Selenite-CSC interface specification, section 8.1).
      - test=resets, with the bench's SRAM model scrambling trims at the
        reset
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-6
      - The frame-end rule needs the matrix to strobe for two row slots
        after the fall. Events of a window completed later are dropped
@@ -199,7 +199,7 @@ dead-time slot from strip 3's strobe output".
      - No fix in the design. It is a requirement on the matrix (the
        Selenite-CSC interface specification, section 3.1).
      - no test
-     - open
+     - open, a requirement on the matrix
    * - SR-7
      - Below 16 columns per cycle, row 15 waits for both passes of row 14,
        so its last pass reaches the event register on edge 8 and its write
@@ -209,7 +209,7 @@ dead-time slot from strip 3's strobe output".
      - Closed by the choice of 16 columns per cycle, at which row 15 is
        not delayed (plan, sections 1 and 3.4).
      - test=latency at 16 columns per cycle
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-8
      - u_frame took the dead-time slot from the row_strobe[3] pin, which
        lies north of u_strip3 and could be reached only by a net across
@@ -218,9 +218,9 @@ dead-time slot from strip 3's strobe output".
      - The slot is taken from u_strip3's east_strobe_out, with the
        unmasked shutter chain and strip 3's shutter held one cycle to match
        (plan, section 4.3).
-     - test=frames (dead time exact), and the floorplan check's rule that
-       row pins feed their partition only
-     - pass
+     - test=frames (dead time exact), and the floorplan check's rule
+       that row pins feed their partition only
+     - pass (run 35; CI)
    * - SR-9
      - A single reset from a zero or random start left the partition's row
        index at 0 instead of 15, so the first strobe carried row 1 and every
@@ -231,7 +231,7 @@ dead-time slot from strip 3's strobe output".
        those registers are cleared on clock edges and the window is flushed
        to zero rows (plan, section 3.3).
      - test=resets
-     - pass
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-10
      - Synthesis merges the four equal shutter station chains into one,
        since their registers have the same inputs, so one pair of flip-flops
@@ -242,9 +242,8 @@ dead-time slot from strip 3's strobe output".
      - Each station is an instance of csc_top_station of its own, which the
        hierarchical synthesis keeps, so each strip has a chain of two
        registers after the common pin register (plan, section 4.3).
-     - check-targets ("shutter chains apart"), test=shutter
-     - pass (placed top at commit "Shutter stations as separate
-       instances", each chain south of its partition)
+     - check-targets (shutter chains apart), test=shutter
+     - pass (run 35)
    * - SR-11
      - The scan stitch scripts left the RTL's tie and port buffer on a net
        still named scan_out[k], so the written netlist drove every scan_out
@@ -252,9 +251,10 @@ dead-time slot from strip 3's strobe output".
      - serious
      - The stitch scripts remove drivers that drive nothing and rename a net
        that survives.
-     - check-scan, checks/netlist.tcl
-     - pass (run 6: 2 partition chains of 617, top chains of 895, 896 and
-       86 shift through)
+     - check-scan on the final netlists
+     - pass (run 35: the partition's 2 chains of 617 and the top's 9
+       chains, eight of 279 or 280 top registers with their partition
+       chains and clk_ahb's 86, shift through in 4,489 cycles)
    * - SR-12
      - From a random start, a reset synchronizer can already sit low, so
        its registers see no falling edge and clear only at the next clock
@@ -264,9 +264,8 @@ dead-time slot from strip 3's strobe output".
      - The bench judges outputs from the first clock edge inside the
        power-up reset and drops SRAM writes registered up to that edge. A
        reset asserted later is judged at once, as before.
-     - gatesim on both levels; all ten runs from 45 random starts on the
-       RTL
-     - pass on the RTL
+     - gatesim on both levels, all bench runs from random starts
+     - pass (run 35: sign-off bench and gatesim at both levels)
    * - SR-13
      - The top's tree stage hung each SRAM clock pin on the nearest register
        leaf, and most of those leaves lay below clock gates of the rebin
@@ -277,17 +276,16 @@ dead-time slot from strip 3's strobe output".
      - Each SRAM clock pin gets a clkbuf_8 of its own, fed from the nearest
        leaf that reaches the trunk through buffers alone (plan, section
        8.1).
-     - signoff gatesim, power and ir at the top
-     - pass (run 9: all 20 gatesim runs on both netlists, and the
-       workload's power and IR drop)
+     - sign-off's gatesim, power and ir at the top
+     - pass (run 35)
    * - SR-14
      - With the partitions flush with the north edge, each row pin lay on
        its partition pin, so the 516 row nets had no wire and no
        parasitics, and sign-off's parasitics check failed them (run 8).
      - minor
      - The partitions stand 2 um below the north edge (plan, section 6.1).
-     - signoff parasitics at the top, the floorplan check
-     - fixed in the floorplan, top sign-off not yet run on it
+     - sign-off's parasitics at the top, the floorplan check
+     - pass (run 35)
    * - SR-15
      - One synchronizer at the east end drove about 6 mm of reset net into
        every partition's rst_det_n, and inside u_strip0 that pin feeds the
@@ -303,12 +301,10 @@ dead-time slot from strip 3's strobe output".
        edge, the first-strobe rule of 8 cycles still holds (interface
        specification, section 8.1). This changes the architecture's single
        balanced reset tree.
-     - test=resets, test=resets_alone, test=resets_minimum on the RTL;
-       check-targets (reset station of each partition); flat timing and top
+     - test=resets, test=resets_alone and test=resets_minimum; check-
+       targets (a reset station for each partition); check-flat and top
        sign-off on the routed top
-     - pass on the RTL (12 of 12 runs) and on the top's netlists (run 14a,
-       24 of 24 gate-level runs); top sign-off met setup at every corner
-       (run 14a)
+     - pass (run 35)
    * - SR-16
      - Sign-off's comparison of the RTL and the final netlist (equiv and
        rtl) failed on the 8 partition scan inputs, which the RTL ties to the
@@ -317,8 +313,8 @@ dead-time slot from strip 3's strobe output".
      - The sign-off configuration holds u_strip*/scan_in* at 0 in the
        functional comparison, since the partition reads them only while
        scan_en is high.
-     - signoff equiv and rtl at the top
-     - pass on run 9's netlist
+     - sign-off's equiv and rtl at the top
+     - pass (run 35)
    * - SR-17
      - The partition's a31oi_1 driving a net into u_queue, detoured by the
        detailed router in the congested south middle, reached 1.547 ns of
@@ -329,10 +325,9 @@ dead-time slot from strip 3's strobe output".
        own, since OpenRCX rewrites the router's wires and the router then
        stopped on DRT-1010 (run 7). The congestion itself was not relieved
        at placement.
-     - signoff at the partition, recorded
-     - pass (run 11, SIGNOFF PASS, setup +0.310 ns, hold +0.054 ns; from
-       a clean checkout in runs 18 and 24, +0.117 ns and +0.057 ns,
-       recorded from run 24)
+     - sign-off at the partition, recorded
+     - pass (run 35: setup +0.117 ns, hold +0.057 ns, recorded from run
+       35)
    * - SR-18
      - The top balanced each partition's clock pin on the latest register
        of its view (max_clock_tree_path) and on placement estimates of the
@@ -349,18 +344,8 @@ dead-time slot from strip 3's strobe output".
        buffer at each trunk station, with the delay that all its groups need
        shared ahead of it (plan, section 8.1).
      - the ECO stage's tap report; check-flat's port register offsets
-     - tap target 7.35 ns against 7.88 (run 12); every partition's port
-       registers within 0.045 ns of the top's at both corners after the ECO
-       stage (run 14a); check-flat found one top register of u_rebin1
-       0.950 ns from the flat mean (run 14a), left on a branch net by the
-       far-sink split, whose near sinks now move too (run 17); the west
-       rebin stages then came 0.73 ns early (run 17), and with the ECO
-       stage's register clock balance every port register is within
-       0.255 ns (check-flat, run 17c); u_trim_port0/pending 0.329 ns early
-       in run 22, since the balance's own frame stood 0.063 ns later than
-       the flat one; with a partition-facing bound of 0.15 ns every port
-       register is within 0.269 ns of the flat mean (check-flat, runs 23
-       and 24, pass); late registers and their fix are SR-28
+     - pass (run 35: every port register within 0.201 ns of the flat
+       mean against 0.300 ns)
    * - SR-19
      - The 516 row ports drove their partition pins with no top-level buffer
        (sign-off port_buffers, run 9).
@@ -368,8 +353,8 @@ dead-time slot from strip 3's strobe output".
      - A band of six cell rows under the north edge holds a buf_2 for every
        row port straight below its pin; the port side of each row net is left
        untouched by every repair (plan, section 6.1).
-     - signoff electrical port_buffers and parasitics at the top
-     - pass (runs 12 and 14a)
+     - sign-off's electrical (port_buffers) and parasitics at the top
+     - pass (run 35)
    * - SR-20
      - Clock slew at the typical corner reached 497 ps at a lockup latch
        and over 150 ps at 20 pins, all sinks that the tree builder hung far
@@ -379,12 +364,9 @@ dead-time slot from strip 3's strobe output".
      - Far sinks, and every sink on a branch net, move to a clkbuf_8 of
        their own; clk_ahb's leaves are balanced to the latest (plan, section
        8.1).
-     - signoff clocks at the top
-     - pass (run 14b: clock slew and port skew of both clocks); 3 pins over
-       and clk_ahb at 0.816 ns in run 14a, whose tree stage predates the fix;
-       clk_det port skew 0.5018 ns at u_rebin1/trim7[17] in run 17, and the
-       clocks group whole with the ECO stage's register clock balance
-       (run 17c)
+     - sign-off's clocks at the top
+     - pass (run 35: clock slew 134.4 ps at tt_025C_1v80, clk_det port
+       skew 0.355 ns, clk_ahb 0.080 ns)
    * - SR-21
      - 2,330 slew and 71 capacitance pins over at the slow corner: one tie
        cell drove u_strip0's tied exchange inputs at 4.0 ns, and long nets
@@ -399,19 +381,16 @@ dead-time slot from strip 3's strobe output".
        stage on the extracted wires, which buffers every signal net within
        10% of the slew limit halfway along, because repair_design judges
        its fixes without wire on a routed database.
-     - signoff electrical at the top
-     - capacitance and port buffers pass; test_mode fixed; 38 slew pins on
-       long nets with diodes (run 14a), 35 in run 14b; 0 pins and
-       electrical 19 of 19 with the long-net buffers (run 16c)
+     - sign-off's electrical at the top
+     - pass (run 35: no slew or capacitance miss)
    * - SR-22
      - Hold missed by 0.017 ns on 3 endpoints of the readout (run 9).
      - minor
      - Hold repair at the fast corner in the ECO stage, with 0.05 ns of
        margin at the top since run 17c.
-     - signoff slack at the top
-     - pass (runs 12, 14a, 16c, 17, 22 and 24); -0.0037 ns on one scan hop
-       into a register whose clock the ECO stage delayed (run 17c, margin
-       0.02 ns)
+     - sign-off's slack at the top
+     - pass (run 35: hold +0.051 ns); +0.021 ns in run 32, on a register
+       that the ECO stage had moved (SR-29)
    * - SR-23
      - The top's GDS broke ct.1_b, ct.4 and m1.4 at the keep-out's mcon
        obstruction and poly.2 in a2111oi_0, and the partition's cell
@@ -420,15 +399,15 @@ dead-time slot from strip 3's strobe output".
      - moderate
      - Keep-out obstructions on routing layers only; the top's stream takes
        the kit's cell GDS.
-     - signoff drc and lvs at the top
-     - pass (run 12)
+     - sign-off's drc and lvs at the top
+     - pass (run 35)
    * - SR-24
      - One net into u_ahb broke the antenna rule on met1 after five rounds
        (ratio 5,066 against 4,513, run 9).
      - minor
      - Repeaters on long nets and the ECO stage's antenna rounds.
-     - signoff antenna at the top
-     - pass (runs 12 and 14a)
+     - sign-off's antenna at the top
+     - pass (run 35)
    * - SR-25
      - The trim word read over AHB leaves u_trim0 on the falling edge, and
        the placer put its read registers about 3 mm away, midway to
@@ -436,10 +415,8 @@ dead-time slot from strip 3's strobe output".
      - moderate
      - The read registers and their clock gate stand halfway up the gap
        east of their table (plan, section 9.2, trim bus).
-     - global route and signoff slack at the top
-     - +0.365 ns at global route (run 12); top sign-off met setup (run
-       14a); -0.008 ns at one bit in run 14b, whose SRAM clock comes from a
-       far-sink buffer; slack 45 of 45 and setup +0.068 ns (run 16c)
+     - global route and sign-off's slack at the top
+     - pass (run 35)
    * - SR-26
      - The top's sign-off cannot pass while the partition's does not (its
        levels check reads the partition's report), and each level's
@@ -448,12 +425,10 @@ dead-time slot from strip 3's strobe output".
      - make signoff signs off the partition first and the top on its
        views; each level's passing run is recorded with signoff run
        --record.
-     - signoff levels and record at the top; make signoff from a clean
-       checkout
-     - pass: levels in runs 22 to 25 and 32, both levels recorded from
-       run 24 and again from run 32, SIGNOFF PASS at both from make
-       signoff at release 1.0 (run 25), and under the release bars at
-       releases 1.0 (run 24) and 1.1 (run 32)
+     - sign-off's levels and record at the top; make signoff from a
+       clean checkout
+     - pass (run 35: make signoff from a clean checkout, both levels
+       recorded, SIGNOFF PASS under the release bars at release 1.2)
    * - SR-27
      - The top's Liberty views put rdo_ready's data path 0.035 to 0.093 ns
        longer than the routed top at each corner, against 0.025 ns (hand-off
@@ -468,10 +443,7 @@ dead-time slot from strip 3's strobe output".
        does for the row ports. Holding the port nets through the place
        stage's own repair left rdo_ready as it was (run 26).
      - make handoff's check
-     - pass: 29 pin buffers (run 27); rdo_ready within 0.001 ns and the
-       top's worst figure 0.003 to 0.004 ns in runs 28, 29, 31 and 32, the
-       last make signoff from a clean checkout that passes sign-off
-       (release 1.1)
+     - pass (run 35: every figure within 0.003 ns, rdo_ready 0.001 ns)
    * - SR-28
      - No step of the flow made a late register earlier. With the pin
        buffers the tree changed, and two causes left registers late at the
@@ -486,16 +458,22 @@ dead-time slot from strip 3's strobe output".
        The ECO stage moves a port register later than 0.40 ns, or a
        partition-facing one later than 0.25 ns, to the clock leaf within
        250 um that arrives nearest the mean, behind the same gate (commit
-       bb0d3e6). The branch's detour itself is not removed.
+       bb0d3e6). The registers below the SRAM row get a clock tap of
+       their own (south tap, commit a4018ef), which removes the branch.
      - sign-off's port skew; check-flat's port register offsets
-     - run 29: u_rebin2's stage-6 group +0.26 ns in the ECO frame, but
-       port skew 0.806 ns and check-flat 0.538 ns (u_rebin3/valid6), both
-       on the branch; run 31: 23 registers moved, port skew 0.357 ns,
-       check-flat pass with every port register within 0.267 ns; pass in
-       run 32, make signoff from a clean checkout at a69f713 with the
-       same figures (release 1.1); the detour's cause (clock nets on met3
-       and met4 only, the gaps' met4 nearly full) and a trial with met2
-       that sent an SRAM clock round instead in run 33; run 34, a south
-       tap for the registers below the SRAM row: no register moved, port
-       skew 0.355 ns, setup +0.362 ns, hold +0.051 ns, check-flat 0.201
-       ns (sign-off's slack and clocks groups only)
+     - pass (run 35: with the south tap the ECO stage moved no register,
+       port skew 0.355 ns, every port register within 0.201 ns of the
+       flat mean); the branch's detour of run 32 is gone
+   * - SR-29
+     - The ECO stage moved 23 late registers to an earlier clock leaf and
+       then repaired hold with their new leaf connections still unrouted
+       and without parasitics (EST-0027 in its log). Its repair ended at
+       +0.050 ns, but after the route and extraction the stage read
+       +0.021 ns at u_rebin3/energy6[4], one of the moved registers, and
+       sign-off read the same (run 32).
+     - minor
+     - No fix in the ECO stage. With the south tap no register is moved
+       (SR-28), and hold repair then sees every clock wire routed.
+     - sign-off's slack at the top
+     - pass (run 35: no register moved, hold +0.051 ns at sign-off); the
+       repair's view of a moved register stays open

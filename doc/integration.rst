@@ -15,7 +15,7 @@ under the 64 x 16 pixel matrix, with its long north edge facing the matrix.
 It holds four copies of the hardened strip partition ``csc_strip``, six
 512 x 32 SRAMs and its own logic, about 73,000 placed cells. It routes
 signals on met1 to met4 and uses met5 for its supply straps. The block is
-signed off at release 1.1 (run 32). Each figure in this document names its
+signed off at release 1.2 (run 35). Each figure in this document names its
 run, and the weaknesses that remain are listed in section 10.
 
 The behaviour at the ports is given in the Selenite-CSC interface
@@ -66,9 +66,9 @@ rdo_ready, hsel and hwdata[0] (top) or shutter, noise_floor[0] and
 west_pixel_in[0] (partition), and the clock-to-output of rdo_valid,
 rdo_data[0], hreadyout and hrdata[0] (top) or evt_valid, evt_energy[0] and
 east_pixel_out[0] (partition). The tolerance is derived in the Selenite-CSC
-plan, section 9.3. On run 32's databases, those of release 1.1, every one
+plan, section 9.3. On run 35's databases, those of release 1.2, every one
 of the top's 72 and the partition's 54 figures is within it, rdo_ready
-within 0.001 ns and the top's worst at 0.003 ns. In release 1.0
+within 0.001 ns and the top's worst at 0.004 ns. In release 1.0
 (run 24) rdo_ready's 10 figures were 35 to 93 ps off, because its pin
 drove 793 um of wire to its first buffer, which a view holds only as a
 lumped pin capacitance. With release 1.0's views the chip should time
@@ -122,20 +122,24 @@ band (Selenite-CSC plan, section 6.1).
 Both clocks enter at the east edge and must be driven there by the chip's
 clock distribution, beside the serializer and chip control. The insertion
 delay from each clock pin to the block's registers is listed in the
-following table, from the top's final clock report of run 32. The mean of
-clk_det counts the top's registers only. The flat timing check of run 32,
-which counts every register of the flat design, the partitions' included,
-gives a mean clk_det arrival of 7.066 ns at ss_100C_1v60 and 2.646 ns at
-ff_n40C_1v95. The typical corner was not measured.
+following table for all three corners, from make timing-tables on the
+netlists and extracted parasitics that sign-off wrote in run 35. The top
+columns count the top's own registers, without the SRAMs and partitions,
+and the flat columns count every register of the flat design, the
+partitions' included, without the lockup latches. The flat mean of
+clk_det is the reference of the partitions' port budgets.
 
-=======  ============  ========  =========  ========  =====
-Clock    Corner        Min (ns)  Mean (ns)  Max (ns)  Sinks
-=======  ============  ========  =========  ========  =====
-clk_det  ss_100C_1v60  5.880     6.888      7.598     2,255
-clk_det  ff_n40C_1v95  2.392     2.721      3.063     2,255
-clk_ahb  ss_100C_1v60  2.491     2.587      2.704     86
-clk_ahb  ff_n40C_1v95  0.964     0.991      1.029     86
-=======  ============  ========  =========  ========  =====
+=======  ============  ========  =========  ========  =====  =========  =====
+Clock    Corner        Top min   Top mean   Top max   Top    Flat mean  Flat
+                       (ns)      (ns)       (ns)      sinks  (ns)       sinks
+=======  ============  ========  =========  ========  =====  =========  =====
+clk_det  ss_100C_1v60  5.983     7.022      7.526     2,255  7.093      7,175
+clk_det  tt_025C_1v80  3.428     3.995      4.259     2,255  4.020      7,175
+clk_det  ff_n40C_1v95  2.301     2.627      2.788     2,255  2.643      7,175
+clk_ahb  ss_100C_1v60  2.580     2.643      2.716     86     2.643      86
+clk_ahb  tt_025C_1v80  1.441     1.476      1.502     86     1.476      86
+clk_ahb  ff_n40C_1v95  0.951     0.974      1.005     86     0.974      86
+=======  ============  ========  =========  ========  =====  =========  =====
 
 Every port budget counts from the mean clock arrival at the block's
 registers. The chip must therefore drive clk_det and clk_ahb early by the
@@ -257,25 +261,25 @@ shifted a walking 1 and a walking 0 through every chain without a mismatch.
 10. Open items
 ==============
 
-Both levels are signed off at release 1.1 (run 32), and no sign-off item
-or project check stands against the block. Release 1.0's miss at
-rdo_ready in the top's views is closed by the pin buffers, and the misses
-of earlier runs are closed in runs 16c to 31. The weaknesses that remain
-are listed in the following table with the run that measured them. None
-of them fails a check.
+Both levels are signed off at release 1.2 (run 35), and no sign-off item
+or project check stands against the block. The clock branch detour and the
+late registers of release 1.1 are gone with the south tap, and the hold
+margin after the ECO stage is back at its target. The weaknesses that
+remain are listed in the following table with the run that measured them.
+None of them fails a check.
 
 ==============================  ==========================================================  =========
 Item                            Figure                                                      Run
 ==============================  ==========================================================  =========
-Clock branch detour             clknet_2_2_0_clk_det_tap_2 reaches the bottom band below    run 32
-                                u_trim1 through the end slot east of u_hist3 (0.639 pF),
-                                so registers below it off the port and partition paths
-                                are 0.5 to 0.7 ns late at ss_100C_1v60
-Hold margin after the ECO       +0.021 ns at ff_n40C_1v95 into u_rebin3/energy6[4], a       run 32
-stage                           register that the ECO stage moved to an earlier leaf
+Hold repair of moved registers  the ECO stage repairs hold before a register moved to an    run 32
+                                earlier leaf has its clock wire routed, so that register
+                                can end below the stage's 0.05 ns (+0.021 ns in run 32);
+                                no register was moved in run 35
+SRAM timing view                typical only, derated by 10%, so every path through an      every run
+                                SRAM is an estimate
 ==============================  ==========================================================  =========
 
 The views that make handoff writes come from whatever final database the
-build holds. Those of release 1.1 are run 32's, which make signoff built
-at commit a69f713 from an empty build folder; every figure that rests on
+build holds. Those of release 1.2 are run 35's, which make signoff built
+at commit e765ef0 from an empty build folder; every figure that rests on
 the SRAM's typical-only view stays an estimate.

@@ -91,6 +91,8 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 33     a69f713+  csc_top    ECO stage     +0.169    0.000   0.000     0            0        flow estimate, 1 slew miss
 34     955b0a3+  csc_top    global route  +0.124    0.000   -0.071    0            not run  south tap, run 32's placement
 34     955b0a3+  csc_top    final (ECO)   +0.362    0.000   +0.051    0            not run  slack and clocks groups only
+35     e765ef0   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
+35     e765ef0   csc_top    final (ECO)   +0.362    0.000   +0.051    0            0        195,306 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -178,7 +180,10 @@ are the flow's estimates at global route and after the ECO stage, and its
 sign-off was not run. Run 34 rebuilt the top from the tree stage with a
 south tap for the registers below the SRAM row (the change of the commit
 after 955b0a3), in a clone on a copy of run 32's build; its final row is
-sign-off's slack group, and DRC and the other groups were not run.
+sign-off's slack group, and DRC and the other groups were not run. Run 35 is make signoff from a clean checkout at commit e765ef0:
+both rows are sign-off's, the partition's databases are byte-identical to
+run 32's and the top's to run 34's, and both levels were recorded and
+released from it (release 1.2).
 
 2. Records
 ==========
@@ -226,13 +231,15 @@ sign-off's slack group, and DRC and the other groups were not run.
   and 33).
 - run34_south_tap.rst: a south tap for the registers below the SRAM row,
   which removes the branch detour and the late-register moves.
+- run35_release.rst: make signoff from a clean checkout at commit e765ef0,
+  the record and release 1.2, the pin without an access point, the worst
+  paths of each level, the hold margin against the ECO stage's target and
+  the clock insertion at three corners.
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
-  top of runs 31 and 32 (one database), routed; csc_top_routed_run34.png:
-  the top of run 34, routed (make picture-routed
-  PICTURE_ROUTED=runs/csc_top_routed_run34.png on run 34's build); csc_strip_placed.png and csc_strip_routed.png:
-  the partition of run 13. All four are written by make pictures and make
-  picture-routed.
-- signoff.csv: the figures of both levels' sign-off runs on run 32's
+  top of runs 34 and 35 (one database), routed; csc_strip_placed.png and
+  csc_strip_routed.png: the partition of run 13. All four are written by
+  make pictures and make picture-routed.
+- signoff.csv: the figures of both levels' sign-off runs on run 35's
   databases, written by signoff run --record.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.

@@ -75,7 +75,8 @@ Every port register of the flat design is within 0.201 ns of the mean
 (0.267 ns in run 32), with flat setup +0.131 ns and hold +0.051 ns (+0.085 and +0.035 ns in
 run 32).
 
-The routed top of run 34 is drawn in runs/csc_top_routed_run34.png.
+The routed top of run 34 is drawn in runs/csc_top_routed.png, which run 35
+drew again byte for byte from the same database.
 
 3. Not run
 ==========
