@@ -20,6 +20,27 @@ set fast ff_n40C_1v95
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Eight groups along the middle of the core, one in each eighth of its
+# width. They come after the scan stitch and before the tree, as at the top.
+source flow/common/spares.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set spare_points {}
+for {set index 0} {$index < 8} {incr index} {
+    lappend spare_points [list \
+        [expr {([$core xMin] + [$core dx] * (2 * $index + 1) / 16.0) / $dbu}] \
+        [expr {([$core yMin] + [$core dy] / 2.0) / $dbu}]]
+}
+file mkdir build/csc_strip/reports
+insert_spare_groups $spare_points build/csc_strip/reports/spares.txt
+detailed_placement
+check_placement
+
 clock_tree_synthesis \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \

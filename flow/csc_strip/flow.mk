@@ -86,7 +86,7 @@ $(STRIP_DIR)/placed.odb: $(STRIP_DIR)/place.inputs | $(STRIP_LOGS)
 # Clock tree
 # ----------------------------------------------------------------------------
 $(STRIP_DIR)/cts.inputs: $(STRIP_DIR)/placed.odb FORCE
-	@$(STAMP) $@ $< flow/csc_strip/cts.tcl $(STRIP_CORNERS) $(STRIP_SDC)
+	@$(STAMP) $@ $< flow/csc_strip/cts.tcl flow/common/spares.tcl $(STRIP_CORNERS) $(STRIP_SDC)
 
 $(STRIP_DIR)/cts.odb: $(STRIP_DIR)/cts.inputs | $(STRIP_LOGS)
 	$(STRIP_OPENROAD) -log $(STRIP_LOGS)/cts.log flow/csc_strip/cts.tcl

@@ -73,6 +73,39 @@ set middle_band [expr {($sram_top + $strip_y) / 2}]
 set north_lane  [expr {($keepout_y1 + $strip_y) / 2}]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Ten columns 660 um apart. West of the partitions' east end each column has
+# a group in the middle band, or in the lane above the keep-out where the
+# band is blocked, and one in the rows below the SRAMs. The two columns in
+# the east block have groups at a quarter and three quarters of its height.
+# The spares come after the scan stitch, so that no chain takes one, and
+# before the tree, so that the tree sees no spare flop.
+source flow/common/spares.tcl
+
+set strip_x1 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "csc_strip"} {
+        set strip_x1 [expr {max($strip_x1, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+}
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set spare_points {}
+for {set column 0} {$column < 10} {incr column} {
+    set x [expr {$die_x1 * (2 * $column + 1) / 20.0}]
+    if {$x > $strip_x1} {
+        lappend spare_points [list $x [expr {$die_y1 / 4}]] [list $x [expr {3 * $die_y1 / 4}]]
+    } elseif {$x >= $keepout_x0 && $x <= $keepout_x1} {
+        lappend spare_points [list $x $north_lane] [list $x [expr {$sram_bottom / 2}]]
+    } else {
+        lappend spare_points [list $x $middle_band] [list $x [expr {$sram_bottom / 2}]]
+    }
+}
+insert_spare_groups $spare_points build/csc_top/reports/spares.txt
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Partition insertion delay
 # ----------------------------------------------------------------------------
 # Each partition's view comes with the mean latency from its clock pin to

@@ -119,7 +119,7 @@ TOP_STAGE_TCL := $(TOP_CORNERS) flow/csc_top/flow_sdc.tcl flow/csc_top/timing_re
                  flow/csc_top/clock_arrivals.tcl $(TOP_SDC)
 
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/placed.odb FORCE
-	@$(STAMP) $@ $< flow/csc_top/cts.tcl $(TOP_STAGE_TCL) $(TOP_STRIP_LIB_SLOW) $(TOP_STRIP_LIB_FAST) \
+	@$(STAMP) $@ $< flow/csc_top/cts.tcl flow/common/spares.tcl $(TOP_STAGE_TCL) $(TOP_STRIP_LIB_SLOW) $(TOP_STRIP_LIB_FAST) \
 	    $(TOP_STRIP_LIB_SLOW:.lib=.latency) $(TOP_STRIP_LIB_FAST:.lib=.latency)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
