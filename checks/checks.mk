@@ -12,9 +12,10 @@ CHECK_OPENROAD    := taskset -c $(CHECK_CPUS) openroad -no_init -exit -threads 3
 CHECK_ENV         := CHECK_CPUS=$(CHECK_CPUS) SCAN_STRIP_ODB=$(CHECK_STRIP_ODB) SCAN_TOP_ODB=$(CHECK_TOP_ODB)
 
 .PHONY: check-own check-scan check-scan-broken check-fourstate check-fourstate-broken \
-        check-flat check-flat-dry check-flat-broken check-targets check-targets-broken
+        check-flat check-flat-dry check-flat-broken check-targets check-targets-broken \
+        check-spares check-spares-broken
 
-check-own: check-scan check-fourstate check-flat check-targets
+check-own: check-scan check-fourstate check-flat check-targets check-spares
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -75,3 +76,27 @@ check-targets-broken:
 	    $(CHECK_OPENROAD) checks/targets.tcl >$(BUILD)/checks/targets-broken/targets.log 2>&1
 	grep "^MISS  IR drop, VPWR .*3.300%" $(BUILD)/checks/targets-broken/targets.log
 	@echo "TARGETS BROKEN INPUT CAUGHT: 3.3% on VPWR failed the 3% target"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The reach and hop limits are the plan's (section 8.4)
+SPARE_STRIP_REACH := 160
+SPARE_TOP_REACH   := 650
+SPARE_TOP_HOP     := 1000
+
+check-spares:
+	status=0; \
+	SPARE_ODB=$(CHECK_STRIP_ODB) SPARE_REACH=$(SPARE_STRIP_REACH) $(CHECK_OPENROAD) checks/spares.tcl || status=1; \
+	SPARE_ODB=$(CHECK_TOP_ODB) SPARE_REACH=$(SPARE_TOP_REACH) SPARE_HOP=$(SPARE_TOP_HOP) $(CHECK_OPENROAD) checks/spares.tcl || status=1; \
+	exit $$status
+
+# Passes only when the partition without its group spare_03 fails the reach
+check-spares-broken:
+	mkdir -p $(BUILD)/checks/spares-broken
+	SPARE_ODB=$(CHECK_STRIP_ODB) SPARE_GROUP=spare_03 SPARE_BROKEN_ODB=$(BUILD)/checks/spares-broken/csc_strip.odb \
+	    $(CHECK_OPENROAD) checks/spares_broken.tcl
+	! SPARE_ODB=$(BUILD)/checks/spares-broken/csc_strip.odb SPARE_REACH=$(SPARE_STRIP_REACH) \
+	    $(CHECK_OPENROAD) checks/spares.tcl >$(BUILD)/checks/spares-broken/spares.log 2>&1
+	grep "^Miss: .* from the nearest group, more than 160.0 um" $(BUILD)/checks/spares-broken/spares.log
+	@echo "SPARES BROKEN INPUT CAUGHT: the partition without spare_03 failed the reach"
