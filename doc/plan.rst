@@ -748,6 +748,78 @@ scan_en on the test enable. The partition's gates open for the row strobe,
 the window shift and the queue pop, and while reset is asserted (section
 3.3). The rebin stages are gated by their valid bits.
 
+8.4 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers, so that a later
+functional change can be made by the metal layers alone. A metal-only change
+can add no cell, so each group holds every cell that a small change and its
+repair need. The content of one group is listed in the following table.
+
+===============================  =====  =================================================
+Cell (sky130_fd_sc_hd)           Count  Use
+===============================  =====  =================================================
+sdfrtp_1                         2      registers with reset, in the chains' scan flavour
+nand2_2, nor2_2                  2, 2   two-input logic
+nand4_1, nor4_1                  2, 1   wide compares, a 16-bit one in five cells
+inv_2                            2      inversion
+mux2_1, xor2_1                   1, 1   select and compare
+a21oi_1, o21ai_1                 1, 1   and-or and or-and logic
+buf_8                            2      long hops between groups
+clkbuf_4                         1      a new register's clock from a nearby leaf
+dlygate4sd3_1                    2      hold delay on a new short path
+diode_2                          2      antenna protection of a new long net
+conb_1                           1      the group's tie cell
+===============================  =====  =================================================
+
+A group has 23 cells and 210.2 um2 of cell area. Every input is tied low to
+the group's own tie cell, so that the registers are held in reset and no
+input floats, and every output is left open. A change reconnects the pins
+it uses and leaves the rest on the tie.
+
+The groups are placed as listed in the following table. The partition's
+figures are from the tree stage of run 36; the top's are from its tree
+stage on run 32's placement.
+
+=========  ======  =================================================  ======  =====================  ======  =====
+Level      Groups  Placement                                          Cells   Share of placed cells  Reach   Hops
+=========  ======  =================================================  ======  =====================  ======  =====
+csc_strip  8       the middle of the core, one in each eighth of its  184     1.40% (1.79% of area)  160 um  ..
+                   width, 136 um apart
+csc_top    20      ten columns 660 um apart; west of the partitions'  460     2.96% (about 1.9% of   650 um  1 mm
+                   east end one in the middle band, or in the lane                the final cells)
+                   above the keep-out, and one below the SRAM row;
+                   two in each column of the east block
+=========  ======  =================================================  ======  =====================  ======  =====
+
+The number of groups follows from their reach rather than from a share. In
+the partition, a group within 160 um of every register keeps a change local
+to one group. The top's registers lie along 6.6 mm, and a pulse from the
+west end must reach the AHB-Lite slave at the east end in hops of at most
+1 mm from group to group, round the keep-out and the macros, with a buf_8
+and, where the cycle needs it, a register of the group on each hop. Below
+the SRAM row, where the SRAM port registers stand, a second row of groups
+keeps them within reach. This comes to 1.4% of the partition's cells and
+about 2% of the top's.
+
+The groups are made at the start of the tree stage, after the scan stitch
+of the place stage and before the tree is built. No chain therefore takes a
+spare register, and no spare register is a sink of the tree, since their
+clock pins are tied. The combinational cells, the tie cells and the tie
+nets are dont_touch, so that no repair removes, resizes or buffers them.
+The spare registers stay free, because a dont_touch register stops the tree
+builder, and no repair touches them, since they start and end no timed path.
+The partition's starting utilization is 53.74% without the groups and
+54.72% with them (run 36).
+
+check-spares measures the final database of each level. It fails when a
+group lacks a cell, when a spare input has left its tie net or an output
+drives a net, when a register lies farther than the reach from the nearest
+group (Manhattan distance from the register's centre to the group's
+centroid), or, at the top, when no chain of hops of at most 1 mm, each an L
+clear of the macros and the keep-out, joins the westmost group to the
+eastmost one.
+
 9. Timing and bus plan
 ======================
 
