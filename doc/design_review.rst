@@ -8,8 +8,9 @@ Selenite-CSC design review
 ============================
 
 The following table holds the failing cases found in the plan. The DR rows
-come from the design review of the plan, and the SR rows are the project's
-own findings. Each row gives the fix now in the Selenite-CSC plan, or the
+come from the design review of the plan, the EC rows from the review of
+the plan for spare cells and a metal-only change, and the SR rows are the
+project's own findings. Each row gives the fix now in the Selenite-CSC plan, or the
 reason for none, and the testbench run or flow run that covers it. A row
 stays open until its test or run has passed.
 
@@ -477,3 +478,57 @@ levels.
      - sign-off's slack at the top
      - pass (run 35: no register moved, hold +0.051 ns at sign-off); the
        repair's view of a moved register stays open
+   * - EC-1
+     - A new bench run for counter saturation makes thirteen runs where the
+       bench allows twelve under 40 s together, and filling a counter with
+       events takes about 8.4 million cycles, repeated by gatesim and the
+       mutants.
+     - serious
+     - The saturation case joins an existing run, with counters brought
+       near 65,535 by the bench's SRAM model within the bench's rules.
+     - sign-off's design, bench, gatesim and mutants groups under the
+       ECO's configuration
+     - open, the change is not yet made
+   * - EC-2
+     - Spares made after global placement in the chains' scan flavour are
+       taken by the scan stitch, and a dont_touch spare register stops the
+       tree builder.
+     - serious
+     - The spares are made at the start of the tree stage, after the scan
+       stitch and before the tree, with dont_touch on all but the
+       registers (plan, section 8.4).
+     - make signoff from a clean checkout: check-scan chain lengths, the
+       tree stage, SIGNOFF PASS
+     - open; in run 36 (trial) the chains kept their lengths, both tree
+       stages completed and the partition passed sign-off
+   * - EC-3
+     - The ECO's long pulse nets need antenna diodes and hold delay cells,
+       which the flow's antenna and timing repair add as new cells, so
+       base_layers fails.
+     - serious
+     - Each spare group holds two diodes and two hold delay cells; the ECO
+       calls neither repair, and a new register takes its clock from a
+       nearby leaf and its reset from the detector reset net behind the
+       release stations (plan, section 8.4).
+     - the ECO's [frozen] base_layers, antenna, slack and crossings checks
+     - open, the change is not yet made
+   * - EC-4
+     - make signoff, the own checks, hand-off and bus table read the top's
+       final database and the base's chain report, so they would judge the
+       base release, or the ECO would overwrite its [frozen] start.
+     - serious
+     - The ECO writes its results apart, and make signoff points sign-off,
+       the checks, hand-off and the bus table at them.
+     - make signoff of the ECO's release and its run record
+     - open, the change is not yet made
+   * - EC-5
+     - RTL written before the specification's trailing latency and the
+       model, against the rule that specification and model come first and
+       the bench is written from the specification by another author.
+     - serious
+     - The route and stations are worked out in the plan first, then the
+       specification (latency per strip), the model and the RTL; the bench
+       case is written by someone other than the RTL's author.
+     - this row, and the bench case on the patched RTL and the changed
+       netlist
+     - open, the change is not yet made

@@ -777,9 +777,8 @@ the group's own tie cell, so that the registers are held in reset and no
 input floats, and every output is left open. A change reconnects the pins
 it uses and leaves the rest on the tie.
 
-The groups are placed as listed in the following table. The partition's
-figures are from the tree stage of run 36; the top's are from its tree
-stage on run 32's placement.
+The groups are placed as listed in the following table, with the figures
+of both levels' tree stages in run 36.
 
 =========  ======  =================================================  ======  =====================  ======  =====
 Level      Groups  Placement                                          Cells   Share of placed cells  Reach   Hops

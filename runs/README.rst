@@ -93,6 +93,9 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 34     955b0a3+  csc_top    final (ECO)   +0.362    0.000   +0.051    0            not run  slack and clocks groups only
 35     e765ef0   csc_strip  final         +0.117    0.000   +0.057    0            0        98,457 / 1100.28 x 168.64
 35     e765ef0   csc_top    final (ECO)   +0.362    0.000   +0.051    0            0        195,306 / 6600 x 1100
+36     0a4d039   csc_strip  final         +0.273    0.000   +0.030    0            0        100,060 / 1100.28 x 168.64
+36     0a4d039   csc_top    global route  +0.221    0.000   n/a       0            not run  spares, new top placement
+36     0a4d039   csc_top    final (ECO)   +0.124    0.000   -0.043    0            0        200,690 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -183,7 +186,11 @@ after 955b0a3), in a clone on a copy of run 32's build; its final row is
 sign-off's slack group, and DRC and the other groups were not run. Run 35 is make signoff from a clean checkout at commit e765ef0:
 both rows are sign-off's, the partition's databases are byte-identical to
 run 32's and the top's to run 34's, and both levels were recorded and
-released from it (release 1.2).
+released from it (release 1.2). Run 36 built both levels from the tree stage on with
+the spare cell groups, in a clone on a copy of run 32's build; the
+partition's row and the top's final row are sign-off's, whose slack and
+electrical groups failed at the top, and its global route row is the
+flow's estimate.
 
 2. Records
 ==========
@@ -235,6 +242,8 @@ released from it (release 1.2).
   the record and release 1.2, the pin without an access point, the worst
   paths of each level, the hold margin against the ECO stage's target and
   the clock insertion at three corners.
+- run36_spares.rst: spare cell groups at both levels, a trial build with
+  the partition's sign-off passed and the top's hold and slew misses.
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
   top of runs 34 and 35 (one database), routed; csc_strip_placed.png and
   csc_strip_routed.png: the partition of run 13. All four are written by

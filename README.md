@@ -34,6 +34,18 @@ of the mean clock. The partition is byte for byte release 1.1's. The RTL
 was frozen at commit 38a6b42 and changed once since, for the detector
 reset stations (commit 4aa6b3b), on flat timing's evidence.
 
+Since release 1.2, the head of main adds spare cell groups to both levels'
+base layers for a later metal-only change (the Selenite-CSC plan, section
+8.4), made at the start of each tree stage after the scan stitch, and
+check-spares. A trial build with them (run 36, in a clone from the tree
+stage on) passed the partition's sign-off and every sign-off group of the
+top's but two, besides its record: hold
+-0.043 ns on the row net into u_strip3/row_strobe, and 12 slew misses on
+u_hist3's SRAM clock net, which the new placement ran down the gap beside
+that SRAM. The head is therefore not signed off; signoff/pending lists
+those misses and both levels' records, and make signoff has not been run
+with the spares.
+
 ## Targets
 
 The targets of the requirements are compared with the measured results in
@@ -90,8 +102,11 @@ answered in runs/run35_release.rst: the pin without an access point
 review table brought to run 35 (doc/design_review.rst) and the clock
 insertion at all three corners (4.4, and the integration notes, section 4).
 
-Open: no sign-off item and no project check, in release 1.2 or at the
-head of main. Weaknesses found by reasoning and probes, none of which
+Open: in release 1.2, no sign-off item and no project check. At the head
+of main, the four rows of signoff/pending: the top's hold miss at
+row_strobe[3] (-0.043 ns) and its 12 slew misses at u_hist3's clock pin
+(2.024 ns), both from the spare-cell trial of run 36, and both levels'
+records. Weaknesses found by reasoning and probes, none of which
 fails a check: the ECO stage repairs hold before a register that it moved
 to an earlier leaf has its clock wire routed, which cost 0.029 ns of hold
 margin in run 32; no register was moved in run 35 (design review, SR-29).
@@ -132,7 +147,7 @@ placement, the floorplan and scan check of both levels, and `signoff run
 | `make top-place`, `make top-check` | csc_top placed with the partition's abstract, and the floorplan check |
 | `make strip-route`, `make strip-final` | csc_strip clock tree, routing, the ECO stage, fill, final database and GDS |
 | `make top-final` | csc_top clock tree, routing, the ECO stage, fill, final database and GDS |
-| `make check-own` | scan shift, four-state reset, flat timing and targets checks |
+| `make check-own` | scan shift, four-state reset, flat timing, targets and spare cell checks |
 | `make signoff` | every level to GDS, signoff on both levels, the hand-off views, the own checks, the bus table and the timing tables (hours) |
 | `make handoff` | the hand-off views of both levels under build/handoff, with a MANIFEST and the hand-off check |
 | `make bus-table` | the bus plan of doc/plan.rst, section 9.2, from the final databases and the flat timing logs |
