@@ -75,7 +75,7 @@ release 1.2 and, in parentheses, run 32 of release 1.1. Runs are listed in
 | TSV keep-out | 5% of the outline, 40% from the west end | 660 x 550 um at x 2,310, all routing layers | check-targets |
 | Partition size | planned 16,000 cells (16 columns per cycle) | 12,764 cells synthesized at 16, the largest setting | run 35 |
 | Top's own logic | planned 9,000 cells | 11,885 cells synthesized | run 35 |
-| Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | doc/plan.rst, section 6.2 |
+| Outline | about 6:1 | 6,600 x 1,100 um, 7.26 mm2 | the Selenite-CSC plan, section 6.2 |
 | Static IR drop | 3% per rail (2.0% top, 1.0% partition) | top 0.518% on its worst rail (0.518%), partition 0.008% | runs 35, 32 |
 | Coverage | 90% of lines and branches | csc_top 99.6% lines, 99.5% branches; csc_strip 98.9% and 97.8% | run 35 |
 | Mutants | 26 of 30, 14 of 20 in control | csc_top 29 and 19, csc_strip 30 and 19 | run 35 |
@@ -96,11 +96,11 @@ plan's measured table (make bus-table, run 35), the timing tables (make
 timing-tables, run 35) and the integration notes. Release 1.1's clock
 branch detour, its late registers and its hold margin of +0.021 ns are
 closed by the south tap. The questions left open by release 1.1 are
-answered in runs/run35_release.rst: the pin without an access point
+answered in the record of run 35: the pin without an access point
 (section 4.1), the five worst paths of each level and what limits them
-(4.2), the hold margin against the ECO stage's target (4.3), the design
-review table brought to run 35 (doc/design_review.rst) and the clock
-insertion at all three corners (4.4, and the integration notes, section 4).
+(4.2), the hold margin against the ECO stage's target (4.3) and the clock
+insertion at all three corners (4.4, and the integration notes, section
+4). Every row of the design review table has its status from run 35.
 
 Open: in release 1.2, no sign-off item and no project check. At the head
 of main, the four rows of signoff/pending: the top's hold miss at
@@ -150,7 +150,7 @@ placement, the floorplan and scan check of both levels, and `signoff run
 | `make check-own` | scan shift, four-state reset, flat timing, targets and spare cell checks |
 | `make signoff` | every level to GDS, signoff on both levels, the hand-off views, the own checks, the bus table and the timing tables (hours) |
 | `make handoff` | the hand-off views of both levels under build/handoff, with a MANIFEST and the hand-off check |
-| `make bus-table` | the bus plan of doc/plan.rst, section 9.2, from the final databases and the flat timing logs |
+| `make bus-table` | the bus plan of the Selenite-CSC plan, section 9.2, from the final databases and the flat timing logs |
 | `make timing-tables` | the five worst setup and hold paths of each level and the clock insertion delay at three corners, from signoff run's netlists and SPEF |
 | `make pictures` | the layout pictures under runs/ |
 | `tb/run.sh` | every bench run on the RTL with Verilator |
