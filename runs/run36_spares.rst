@@ -59,15 +59,25 @@ record holds run 35's figures)::
     figures: ... cell_area_um2=2.0069e+05 ... setup_slack_ns=0.1241 hold_slack_ns=-0.043
 
 u_hist3's clk0 pin lies on the SRAM's west edge at (4,516.7, 87.9) um, and
-its clkbuf_8 stands above the SRAM row at (4,561.9, 476.3) um, so its net
-runs about 390 um down the gap between u_trim1 and u_hist3, where the
-antenna repair put eleven diodes beside the pin. Every other pin of the 12
-is one of those diodes. The nearest spare groups stand 180 um west and 430
-um east of that gap, so they do not crowd it; the net took this shape on
-the new placement, as in run 33. The hold miss is on a row net, which the
-top leaves to the partition's input budget, and the partition's tree with
-the spares clocks its row_strobe register differently. Neither miss was
-worked on in this run.
+its clkbuf_8 stands above the SRAM row at (4,561.9, 476.3) um, with eleven
+antenna diodes beside the pin. Every other pin of the 12 is one of those
+diodes. The routed lengths of that net, read from the final DEF of each
+run, show a detour like run 33's::
+
+    run 35: clk_det_u_hist3_u_macro_clk0 {'met1': 9, 'met2': 388, 'met3': 31} total 427
+    run 36: clk_det_u_hist3_u_macro_clk0 {'met1': 1383, 'met2': 815, 'met3': 3} total 2200
+
+In run 35 the net ran 388 um straight down the gap between u_trim1 and
+u_hist3 on met2. The nearest spare groups stand 180 um west and 430 um
+east of that gap, so they do not crowd it. The new placement left the gap
+without room for the net, which was not measured further.
+
+The hold miss is on a row net, which the top leaves to the partition's
+input budget. The partition's fast view puts the hold requirement of
+row_strobe against clk_det at 0.686 ns in run 36, against 0.429 ns in run
+35 (first table entry of each hold_rising arc), so the partition's tree
+with the spares clocks that input's register later than before. Neither
+miss was worked on in this run.
 
 4. Checks
 =========
