@@ -28,8 +28,9 @@ add about 8,000 cells, so the groups are about 1.9% of its final cells.
 
 The partition's ECO stage ended with setup +0.274 ns and hold +0.030 ns in
 its own view. signoff run on its final database in the clone passed every
-group, equiv, structure, crossings, lvs, gatesim and mutants included, so
-the spare cells need no entry in the sign-off configuration::
+group, equiv, structure, crossings, lvs, gatesim, mutants and record
+included, so the spare cells need no entry in the sign-off configuration
+and the partition's record of release 1.2 still holds for it::
 
     figures: ... cell_area_um2=1.0006e+05 ... power_mw=1.8304 ... setup_slack_ns=0.27339 hold_slack_ns=0.030393
     SIGNOFF PASS csc_strip: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
@@ -51,8 +52,9 @@ moved no register and ended with two kinds of miss::
 
 signoff run on the top's final database in the clone passed every other
 group, equiv, structure, crossings, lvs, drc, bench, gatesim and clocks
-included, and failed on those two (its record item was open, as the
-record holds run 35's figures)::
+included, and failed on those two. Its record item was open on one
+figure, 2,030 excepted endpoints against the 2,020 of the clone's record
+(run 32's), and the record now holds run 35's figures::
 
     fail slew/func/ss_100C_1v60: 12 pins over; worst u_hist3/u_macro/clk0 2.024 ns (at most 1.5), ANTENNA_2232/DIODE 1.518 ns (at most 1.5)
     fail hold/func/ff_n40C_1v95: -0.043 ns (at least 0), row_strobe[3] to u_strip3/row_strobe; 1 of 5613 endpoints miss, by 0.043 ns in all

@@ -43,7 +43,7 @@ top's but two, besides its record: hold
 -0.043 ns on the row net into u_strip3/row_strobe, and 12 slew misses on
 u_hist3's SRAM clock net, which the new placement ran down the gap beside
 that SRAM. The head is therefore not signed off; signoff/pending lists
-those misses and both levels' records, and make signoff has not been run
+those misses and the top's record, and make signoff has not been run
 with the spares.
 
 ## Targets
@@ -103,10 +103,10 @@ insertion at all three corners (4.4, and the integration notes, section
 4). Every row of the design review table has its status from run 35.
 
 Open: in release 1.2, no sign-off item and no project check. At the head
-of main, the four rows of signoff/pending: the top's hold miss at
-row_strobe[3] (-0.043 ns) and its 12 slew misses at u_hist3's clock pin
-(2.024 ns), both from the spare-cell trial of run 36, and both levels'
-records. Weaknesses found by reasoning and probes, none of which
+of main, the three rows of signoff/pending: the top's hold miss at
+row_strobe[3] (-0.043 ns), its 12 slew misses at u_hist3's clock pin
+(2.024 ns) and its record (2,030 excepted endpoints, setup +0.124 ns), all
+from the spare-cell trial of run 36. Weaknesses found by reasoning and probes, none of which
 fails a check: the ECO stage repairs hold before a register that it moved
 to an earlier leaf has its clock wire routed, which cost 0.029 ns of hold
 margin in run 32; no register was moved in run 35 (design review, SR-29).
