@@ -125,7 +125,8 @@ The router's pin access step had found access points for every pin
 the first routing pass, on a net that the ECO had not changed. The register
 stands at the same place with the same neighbours in its row in runs 28 and
 32, beside the same met4 VGND strap, so the strap's via stack alone is not
-the cause. Within 6 um the two runs differ only in a hold buffer
+the cause. Within 6 um (flow/common/neighbours.tcl on each run's ECO
+database) the two runs differ only in a hold buffer
 (hold10865) and a diode (ANTENNA_1128) two rows below it in run 28, and a
 diode (ANTENNA_6315) in the row above it in run 32. The
 probe has found no pin since run 29, and in run 35 neither the probe nor the

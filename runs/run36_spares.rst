@@ -64,7 +64,7 @@ u_hist3's clk0 pin lies on the SRAM's west edge at (4,516.7, 87.9) um, and
 its clkbuf_8 stands above the SRAM row at (4,561.9, 476.3) um, with eleven
 antenna diodes beside the pin. Every other pin of the 12 is one of those
 diodes. The routed lengths of that net, read from the final DEF of each
-run, show a detour like run 33's::
+run by flow/common/net_layers.py, show a detour like run 33's::
 
     run 35: clk_det_u_hist3_u_macro_clk0 {'met1': 9, 'met2': 388, 'met3': 31} total 427
     run 36: clk_det_u_hist3_u_macro_clk0 {'met1': 1383, 'met2': 815, 'met3': 3} total 2200
