@@ -245,7 +245,10 @@ flow's estimate.
 - run36_spares.rst: spare cell groups at both levels, a trial build with
   the partition's sign-off passed and the top's hold and slew misses.
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
-  top of runs 34 and 35 (one database), routed; csc_strip_placed.png and
+  top of runs 34 and 35 (one database), routed; csc_top_routed_run36.png:
+  the top of run 36, with the spare groups, routed (make picture-routed
+  PICTURE_ROUTED=runs/csc_top_routed_run36.png on run 36's build);
+  csc_strip_placed.png and
   csc_strip_routed.png: the partition of run 13. All four are written by
   make pictures and make picture-routed.
 - signoff.csv: the figures of both levels' sign-off runs on run 35's

@@ -81,6 +81,8 @@ row_strobe against clk_det at 0.686 ns in run 36, against 0.429 ns in run
 with the spares clocks that input's register later than before. Neither
 miss was worked on in this run.
 
+The routed top of run 36 is drawn in runs/csc_top_routed_run36.png.
+
 4. Checks
 =========
 
