@@ -98,5 +98,5 @@ check-spares-broken:
 	    $(CHECK_OPENROAD) checks/spares_broken.tcl
 	! SPARE_ODB=$(BUILD)/checks/spares-broken/csc_strip.odb SPARE_REACH=$(SPARE_STRIP_REACH) \
 	    $(CHECK_OPENROAD) checks/spares.tcl >$(BUILD)/checks/spares-broken/spares.log 2>&1
-	grep "^Miss: .* from the nearest group, more than 160.0 um" $(BUILD)/checks/spares-broken/spares.log
+	grep "^Miss: .* from the nearest group, more than $(SPARE_STRIP_REACH).0 um" $(BUILD)/checks/spares-broken/spares.log
 	@echo "SPARES BROKEN INPUT CAUGHT: the partition without spare_03 failed the reach"

@@ -56,6 +56,7 @@ set keepout_x1 [expr {[$keepout xMax] / double($dbu)}]
 set keepout_y1 [expr {[$keepout yMax] / double($dbu)}]
 
 set strip_y     1e9
+set strip_x1    0.0
 set sram_top    0.0
 set sram_bottom 1e9
 foreach inst [$block getInsts] {
@@ -63,7 +64,8 @@ foreach inst [$block getInsts] {
     if {![$master isBlock]} continue
     set box [$inst getBBox]
     if {[$master getName] eq "csc_strip"} {
-        set strip_y [expr {min($strip_y, [$box yMin] / double($dbu))}]
+        set strip_y  [expr {min($strip_y, [$box yMin] / double($dbu))}]
+        set strip_x1 [expr {max($strip_x1, [$box xMax] / double($dbu))}]
     } else {
         set sram_top    [expr {max($sram_top, [$box yMax] / double($dbu))}]
         set sram_bottom [expr {min($sram_bottom, [$box yMin] / double($dbu))}]
@@ -83,12 +85,6 @@ set north_lane  [expr {($keepout_y1 + $strip_y) / 2}]
 # before the tree, so that the tree sees no spare flop.
 source flow/common/spares.tcl
 
-set strip_x1 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "csc_strip"} {
-        set strip_x1 [expr {max($strip_x1, [[$inst getBBox] xMax] / double($dbu))}]
-    }
-}
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set spare_points {}
 for {set column 0} {$column < 10} {incr column} {
