@@ -36,6 +36,10 @@ module csc_strip_window #(
     logic             tail_shift;
     logic             window_shift;
     logic             window_clk;
+    logic             below_tracks_input;
+    logic             below_refresh;
+    logic             below_clk;
+    logic             keep_row;
     logic [17:0][7:0] incoming;
     logic [17:0][7:0] floored;
     logic             below_shutter;
@@ -70,10 +74,37 @@ module csc_strip_window #(
     assign incoming[16:1] = input_pixels;
     assign incoming[17]   = east_pixel_in;
 
+    // The bottom row is floored again on every edge while the input register
+    // still holds its row, so it enters the centre row floored with the
+    // NOISE_FLOOR in force at the shift. Configuration changes only while
+    // acquisition is idle and reaches the strip before the first row captured
+    // with the shutter high, so every row of a counted window is floored with
+    // the floor in force when it is evaluated, even if some of its rows were
+    // captured before the change.
+    always_ff @(posedge clk_det or negedge rst_det_n) begin
+        if (!rst_det_n) begin
+            below_tracks_input <= 1'b0;
+        end else if (strobe_q) begin
+            below_tracks_input <= 1'b1;
+        end else if (tail_shift) begin
+            below_tracks_input <= 1'b0;
+        end
+    end
+
+    assign below_refresh = window_shift | below_tracks_input;
+    assign keep_row      = strobe_q | (below_tracks_input & ~tail_shift);
+
+    csc_clock_gate u_below_gate (
+        .clk         (clk_det),
+        .enable      (below_refresh | ~rst_det_n),
+        .test_enable (scan_en),
+        .gated_clk   (below_clk)
+    );
+
     // Noise floor, and the zero row on a tail shift
     always_comb begin
         for (int i = 0; i < 18; i++) begin
-            if (strobe_q && (incoming[i] > noise_floor)) begin
+            if (keep_row && (incoming[i] > noise_floor)) begin
                 floored[i] = incoming[i];
             end else begin
                 floored[i] = 8'd0;
@@ -92,7 +123,7 @@ module csc_strip_window #(
 
     // The bottom row is cleared by reset so that row 0 always sees a zero
     // row above it. After that the tail shift keeps it true every frame.
-    always_ff @(posedge window_clk or negedge rst_det_n) begin
+    always_ff @(posedge below_clk or negedge rst_det_n) begin
         if (!rst_det_n) begin
             below <= '0;
         end else begin
