@@ -119,31 +119,38 @@ module csc_top_registers (
     always_ff @(posedge clk_det or negedge bridge_reset_n) begin
         if (!bridge_reset_n) begin
             bridge_acknowledge <= 1'b0;
-            bridge_error       <= 1'b0;
-            bridge_read_data   <= '0;
             trim_busy          <= 1'b0;
             trim_go            <= 1'b0;
         end else begin
             trim_go <= 1'b0;
             if (refuse) begin
                 bridge_acknowledge <= 1'b1;
-                bridge_error       <= 1'b1;
-                bridge_read_data   <= '0;
             end else if (perform & is_trim) begin
                 trim_busy <= 1'b1;
                 trim_go   <= 1'b1;
             end else if (perform) begin
                 bridge_acknowledge <= 1'b1;
-                bridge_error       <= 1'b0;
-                bridge_read_data   <= register_value;
             end else if (trim_busy & trim_done) begin
                 trim_busy          <= 1'b0;
                 bridge_acknowledge <= 1'b1;
-                bridge_error       <= 1'b0;
-                bridge_read_data   <= trim_read_data;
             end else if (bridge_acknowledge & ~request_sync) begin
                 bridge_acknowledge <= 1'b0;
             end
+        end
+    end
+
+    // Read data and error have no reset, so a detector reset never moves
+    // them under an acknowledge that the AHB side is still taking.
+    always_ff @(posedge clk_det) begin
+        if (refuse) begin
+            bridge_error     <= 1'b1;
+            bridge_read_data <= '0;
+        end else if (perform & ~is_trim) begin
+            bridge_error     <= 1'b0;
+            bridge_read_data <= register_value;
+        end else if (trim_busy & trim_done) begin
+            bridge_error     <= 1'b0;
+            bridge_read_data <= trim_read_data;
         end
     end
 

@@ -19,6 +19,10 @@ module csc_top_resets (
 
     logic ahb_reset_det_n;
     logic detector_reset_ahb_n;
+    logic ahb_running_det;
+    logic detector_running_ahb;
+    logic ahb_seen_det_n;
+    logic detector_seen_ahb_n;
 
     // ------------------------------------------------------------------------
     // Detector domain
@@ -68,10 +72,31 @@ module csc_top_resets (
     // Bridge halves
     // ------------------------------------------------------------------------
 
+    // Each half of the bridge reads the other domain's reset as data, so it
+    // takes that reset through one more two-stage synchronizer, which asserts
+    // it on its own clock edge. A half is cleared on that edge together with
+    // the registers that read it, and never from an edge of the other clock.
+    csc_sync u_ahb_state_det (
+        .clk      (clk_det),
+        .reset_n  (1'b1),
+        .async_in (ahb_reset_det_n),
+        .sync_out (ahb_running_det)
+    );
+
+    csc_sync u_detector_state_ahb (
+        .clk      (clk_ahb),
+        .reset_n  (1'b1),
+        .async_in (detector_reset_ahb_n),
+        .sync_out (detector_running_ahb)
+    );
+
+    assign ahb_seen_det_n      = test_mode ? ahb_reset_det_n : ahb_running_det;
+    assign detector_seen_ahb_n = test_mode ? detector_reset_ahb_n : detector_running_ahb;
+
     // Each half of the bridge is held while either domain is in reset, so a
     // reset of one domain alone never leaves a request half done.
-    assign detector_bridge_reset_n = detector_reset_n & ahb_reset_det_n;
-    assign ahb_bridge_reset_n      = ahb_reset_n & detector_reset_ahb_n;
-    assign detector_in_reset_ahb   = ~detector_reset_ahb_n;
+    assign detector_bridge_reset_n = detector_reset_n & ahb_seen_det_n;
+    assign ahb_bridge_reset_n      = ahb_reset_n & detector_seen_ahb_n;
+    assign detector_in_reset_ahb   = ~detector_seen_ahb_n;
 
 endmodule
