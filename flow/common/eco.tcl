@@ -252,6 +252,39 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]}  { set hold_margin  $::env(ECO_HOLD_MA
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+# repair_timing -hold can leave a few endpoints below the margin (RSZ-0064,
+# run 36 at a partition's row_strobe pin). Each one gets a buffer of its own
+# on the endpoint pin, for up to three rounds, where its setup slack allows.
+set hold_fixes 0
+for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 20 \
+                      -slack_max $hold_margin -sort_by_slack] {
+        set pin [$path pin]
+        if {[lsearch -exact $endpoints $pin] < 0} { lappend endpoints $pin }
+    }
+    if {![llength $endpoints]} break
+    foreach pin $endpoints {
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_margin + 0.5} {
+            puts [format "ECO hold: %s left, setup slack %.3f ns" [get_full_name $pin] $setup]
+            continue
+        }
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+            puts "ECO hold: [get_full_name $pin] left, a port"
+            continue
+        }
+        set box [$iterm getBBox]
+        set label eco_hold_$hold_fixes
+        insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+            -buffer_name ${label}_buffer -net_name $label
+        puts [format "ECO hold: %s, delay cell %s" [get_full_name $pin] ${label}_buffer]
+        incr hold_fixes
+    }
+}
+puts "ECO hold: $hold_fixes delay cells on endpoints left by repair_timing"
+
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
