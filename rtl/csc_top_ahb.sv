@@ -54,10 +54,15 @@ module csc_top_ahb (
     logic        transfer_error;
     logic        waiting;
     logic        raise_request;
+    logic        request_next;
+    logic        request_free;
+    logic        payload_load;
     logic        response;
     logic        address_enable;
     logic        address_clk;
     logic        data_clk;
+    logic [10:0] captured_word;
+    logic        captured_write;
 
     // ------------------------------------------------------------------------
     // Address phase decode
@@ -127,13 +132,32 @@ module csc_top_ahb (
     // four phases never overlap.
     assign raise_request = waiting & ~bridge_request & ~acknowledge_sync & ~detector_in_reset;
 
+    always_comb begin
+        if (raise_request) begin
+            request_next = 1'b1;
+        end else if (bridge_request & acknowledge_sync) begin
+            request_next = 1'b0;
+        end else begin
+            request_next = bridge_request;
+        end
+    end
+
     always_ff @(posedge clk_ahb or negedge bridge_reset_n) begin
         if (!bridge_reset_n) begin
             bridge_request <= 1'b0;
-        end else if (raise_request) begin
-            bridge_request <= 1'b1;
-        end else if (bridge_request & acknowledge_sync) begin
-            bridge_request <= 1'b0;
+        end else begin
+            bridge_request <= request_next;
+        end
+    end
+
+    // request_free is ~bridge_request, except that a reset clears it. The
+    // payload can then never load while a request is up, even on the edge
+    // where an AHB reset clears the request between clk_ahb edges.
+    always_ff @(posedge clk_ahb or negedge bridge_reset_n) begin
+        if (!bridge_reset_n) begin
+            request_free <= 1'b0;
+        end else begin
+            request_free <= ~request_next;
         end
     end
 
@@ -148,9 +172,13 @@ module csc_top_ahb (
     // Request payload
     // ------------------------------------------------------------------------
 
-    // Address, direction and data change only while no request is up. They
-    // have no reset, so an AHB reset never moves them under a crossing write.
+    // The address phase is captured on its accept. The payload that the
+    // detector domain reads changes only on the edge that raises the request,
+    // so an access taken while the slave is in reset, or a reset that clears
+    // the request, never moves it under a request that the detector domain
+    // may still take. None of these registers has a reset.
     assign address_enable = accept & detector_access & ~transfer_error;
+    assign payload_load   = raise_request & request_free;
 
     csc_clock_gate u_address_gate (
         .clk         (clk_ahb),
@@ -161,17 +189,19 @@ module csc_top_ahb (
 
     csc_clock_gate u_data_gate (
         .clk         (clk_ahb),
-        .enable      (raise_request),
+        .enable      (payload_load),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );
 
     always_ff @(posedge address_clk) begin
-        bridge_address <= word;
-        bridge_write   <= hwrite;
+        captured_word  <= word;
+        captured_write <= hwrite;
     end
 
     always_ff @(posedge data_clk) begin
+        bridge_address    <= captured_word;
+        bridge_write      <= captured_write;
         bridge_write_data <= hwdata;
     end
 

@@ -58,6 +58,9 @@ module csc_top_registers (
     logic        hold;
     logic        perform;
     logic        register_write;
+    logic        answer;
+    logic        acknowledge_next;
+    logic        acknowledge_free;
     logic [12:0] errors;
     logic [12:0] error_set;
     logic [12:0] error_clear;
@@ -116,41 +119,45 @@ module csc_top_registers (
     // ------------------------------------------------------------------------
     // Acknowledge
     // ------------------------------------------------------------------------
+    assign answer = refuse | (perform & ~is_trim) | (trim_busy & trim_done);
+
+    always_comb begin
+        if (answer) begin
+            acknowledge_next = 1'b1;
+        end else if (bridge_acknowledge & ~request_sync) begin
+            acknowledge_next = 1'b0;
+        end else begin
+            acknowledge_next = bridge_acknowledge;
+        end
+    end
+
     always_ff @(posedge clk_det or negedge bridge_reset_n) begin
         if (!bridge_reset_n) begin
             bridge_acknowledge <= 1'b0;
+            acknowledge_free   <= 1'b0;
             trim_busy          <= 1'b0;
             trim_go            <= 1'b0;
         end else begin
-            trim_go <= 1'b0;
-            if (refuse) begin
-                bridge_acknowledge <= 1'b1;
-            end else if (perform & is_trim) begin
+            bridge_acknowledge <= acknowledge_next;
+            acknowledge_free   <= ~acknowledge_next;
+            trim_go            <= perform & is_trim;
+            if (perform & is_trim) begin
                 trim_busy <= 1'b1;
-                trim_go   <= 1'b1;
-            end else if (perform) begin
-                bridge_acknowledge <= 1'b1;
             end else if (trim_busy & trim_done) begin
-                trim_busy          <= 1'b0;
-                bridge_acknowledge <= 1'b1;
-            end else if (bridge_acknowledge & ~request_sync) begin
-                bridge_acknowledge <= 1'b0;
+                trim_busy <= 1'b0;
             end
         end
     end
 
-    // Read data and error have no reset, so a detector reset never moves
-    // them under an acknowledge that the AHB side is still taking.
+    // Read data and error have no reset, and load only with an acknowledge
+    // that rises from low. acknowledge_free is ~bridge_acknowledge, except
+    // that a reset clears it, so a detector reset never moves them under an
+    // acknowledge that the AHB side is still taking.
     always_ff @(posedge clk_det) begin
-        if (refuse) begin
-            bridge_error     <= 1'b1;
-            bridge_read_data <= '0;
-        end else if (perform & ~is_trim) begin
-            bridge_error     <= 1'b0;
-            bridge_read_data <= register_value;
-        end else if (trim_busy & trim_done) begin
-            bridge_error     <= 1'b0;
-            bridge_read_data <= trim_read_data;
+        if (answer & acknowledge_free) begin
+            bridge_error     <= refuse;
+            bridge_read_data <= (perform & ~is_trim) ? register_value :
+                                (trim_busy & trim_done) ? trim_read_data : '0;
         end
     end
 
