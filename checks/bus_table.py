@@ -465,32 +465,35 @@ def flat_slacks(mode, corner):
     log = os.path.join(flat_dir, f"{mode}_{corner}.log")
     if not os.path.exists(log):
         fail(f"missing flat timing log {log}")
-    slacks = {}
+    slacks = {"setup": {}, "hold": {}}
     section = False
     with open(log) as stream:
         for line in stream:
-            if re.match(r"^bus\s+slack \(ns\)", line):
+            if re.match(r"^bus\s+setup \(ns\)\s+hold \(ns\)", line):
                 section = True
                 continue
             if section:
                 if not line.strip():
                     break
-                match = re.match(r"^(.+?)\s+(-?\d+(\.\d+)?|unconstrained)$", line.rstrip())
+                value = r"(-?\d+(?:\.\d+)?|unconstrained)"
+                match = re.match(rf"^(.+?)\s+{value}\s+{value}$", line.rstrip())
                 if not match:
                     fail(f"unparsed line in {log}: {line.rstrip()}")
-                slacks[match.group(1)] = match.group(2)
-    if not slacks:
+                slacks["setup"][match.group(1)] = match.group(2)
+                slacks["hold"][match.group(1)] = match.group(3)
+    if not slacks["setup"]:
         fail(f"no bus section in {log}")
     return slacks
 
 
-# Setup is reported at the slow corner and hold at the fast corner only
-timing = {
-    ("setup", "ss"): flat_slacks("func", "ss_100C_1v60"),
-    ("hold", "ff"): flat_slacks("func", "ff_n40C_1v95"),
-    ("shift setup", "ss"): flat_slacks("shift", "ss_100C_1v60"),
-    ("shift hold", "ff"): flat_slacks("shift", "ff_n40C_1v95"),
-}
+# Both checks at both corners, for each mode
+corners = {"ss": "ss_100C_1v60", "ff": "ff_n40C_1v95"}
+timing = {}
+for mode in ("func", "shift"):
+    for short, corner in corners.items():
+        slacks = flat_slacks(mode, corner)
+        for check in ("setup", "hold"):
+            timing[(mode, check, short)] = slacks[check]
 
 
 def slack_of(bus, key):
@@ -498,7 +501,7 @@ def slack_of(bus, key):
         return "not timed"
     slacks = timing[key]
     if bus["flat"] not in slacks:
-        fail(f"bus {bus['flat']} missing from the flat report ({key[0]}, {key[1]})")
+        fail(f"bus {bus['flat']} missing from the flat report ({', '.join(key)})")
     value = slacks[bus["flat"]]
     return value if value == "unconstrained" else f"{float(value):+.3f}"
 
@@ -543,17 +546,19 @@ lines = [
     "of its ends. The longest hop across the keep-out's x range is given for",
     "each bus. A hop that also feeds other loads is measured along its own",
     "branch of the routed tree. Slacks are the flat",
-    "check's, in functional mode, in ns.",
+    "check's in the functional mode, in ns, at both corners.",
     "",
     ".. list-table::",
     "   :header-rows: 1",
-    "   :widths: 18 22 16 20 8 8 8",
+    "   :widths: 18 20 14 18 6 6 6 6 6",
     "",
     "   * - Bus",
     "     - Stations as built",
     "     - Layers",
     "     - Longest hop, routed / ends / detour (um)",
     "     - Setup, ss",
+    "     - Setup, ff",
+    "     - Hold, ss",
     "     - Hold, ff",
     "     - Wire in a partition (um)",
 ]
@@ -581,16 +586,16 @@ for bus, measured in results:
         f"     - {layers}",
         f"     - {longest['routed']:.0f} / {longest['manhattan']:.0f} / {detour:.0f}, "
         f"{longest['start']} to {longest['end']}{side}",
-        f"     - {slack_of(bus, ('setup', 'ss'))}",
-        f"     - {slack_of(bus, ('hold', 'ff'))}",
+        f"     - {slack_of(bus, ('func', 'setup', 'ss'))}",
+        f"     - {slack_of(bus, ('func', 'setup', 'ff'))}",
+        f"     - {slack_of(bus, ('func', 'hold', 'ss'))}",
+        f"     - {slack_of(bus, ('func', 'hold', 'ff'))}",
         f"     - {measured['inside']:.0f}",
     ]
 
 lines += [
     "",
-    "The flat check times setup at ss_100C_1v60 and hold at ff_n40C_1v95 only, so",
-    "setup at the fast corner and hold at the slow corner are not in its report",
-    "and not in this table. The shutter row of the flat check covers the four",
+    "The shutter row of the flat check covers the four",
     "station chains, not the dead-time chain. The clk_det trunk is a clock net",
     "and has no slack of its own.",
     "",
@@ -598,17 +603,21 @@ lines += [
     "",
     ".. list-table::",
     "   :header-rows: 1",
-    "   :widths: 40 30 30",
+    "   :widths: 32 17 17 17 17",
     "",
     "   * - Bus",
-    "     - Shift setup, ss",
-    "     - Shift hold, ff",
+    "     - Setup, ss",
+    "     - Setup, ff",
+    "     - Hold, ss",
+    "     - Hold, ff",
 ]
 for bus, measured in results:
     lines += [
         f"   * - {bus['name']}",
-        f"     - {slack_of(bus, ('shift setup', 'ss'))}",
-        f"     - {slack_of(bus, ('shift hold', 'ff'))}",
+        f"     - {slack_of(bus, ('shift', 'setup', 'ss'))}",
+        f"     - {slack_of(bus, ('shift', 'setup', 'ff'))}",
+        f"     - {slack_of(bus, ('shift', 'hold', 'ss'))}",
+        f"     - {slack_of(bus, ('shift', 'hold', 'ff'))}",
     ]
 
 lines += [

@@ -12,8 +12,8 @@ CHECK_OPENROAD    := taskset -c $(CHECK_CPUS) openroad -no_init -exit -threads 3
 CHECK_ENV         := CHECK_CPUS=$(CHECK_CPUS) SCAN_STRIP_ODB=$(CHECK_STRIP_ODB) SCAN_TOP_ODB=$(CHECK_TOP_ODB)
 
 .PHONY: check-own check-scan check-scan-broken check-fourstate check-fourstate-broken \
-        check-flat check-flat-dry check-flat-broken check-targets check-targets-broken \
-        check-spares check-spares-broken
+        check-flat check-flat-dry check-flat-broken check-flat-hold-broken \
+        check-targets check-targets-broken check-spares check-spares-broken
 
 check-own: check-scan check-fourstate check-flat check-targets check-spares
 
@@ -54,6 +54,13 @@ check-flat-broken:
 	! CHECK_CPUS=$(CHECK_CPUS) checks/flat/flat.sh dry missing-spef >$(BUILD)/checks/flat-broken.log 2>&1
 	grep "FLAT FAIL: .*csc_strip_ff_n40C_1v95.spef is missing" $(BUILD)/checks/flat-broken.log
 	@echo "FLAT BROKEN INPUT CAUGHT: the missing SPEF failed the run"
+
+# Passes only when hold fails at the slow corner as well as the fast one
+check-flat-hold-broken:
+	! CHECK_CPUS=$(CHECK_CPUS) checks/flat/flat.sh dry hold-uncertainty >$(BUILD)/checks/flat-hold-broken.log 2>&1
+	grep "^Miss: worst hold slack" $(BUILD)/checks/flat/dry-hold-uncertainty/func_ss_100C_1v60.log
+	grep "^Miss: worst hold slack" $(BUILD)/checks/flat/dry-hold-uncertainty/func_ff_n40C_1v95.log
+	@echo "FLAT BROKEN INPUT CAUGHT: the hold uncertainty failed hold at both corners"
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -7,7 +7,8 @@
 #   FLAT_MODE=func|shift FLAT_CORNER=ss_100C_1v60|ff_n40C_1v95
 #   FLAT_TOP_NETLIST, FLAT_STRIP_NETLIST, FLAT_TOP_SPEF, FLAT_STRIP_SPEF
 #   (CORNER in a SPEF path is replaced by the corner), FLAT_REPORTS,
-#   FLAT_DRY=1 for placed databases with estimated parasitics.
+#   FLAT_DRY=1 for placed databases with estimated parasitics,
+#   FLAT_SDC_DIR for mode SDCs other than constraints/csc_top.
 # The last line is FLAT PASS or FLAT FAIL, and a failure exits with 1.
 
 set failures {}
@@ -40,6 +41,7 @@ set kit      $::env(PDK_ROOT)/sky130A/libs.ref
 set sram_lib $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set sdc      constraints/csc_top/$mode.sdc
+if {[info exists ::env(FLAT_SDC_DIR)]} { set sdc $::env(FLAT_SDC_DIR)/$mode.sdc }
 set top_netlist   [setting FLAT_TOP_NETLIST]
 set strip_netlist [setting FLAT_STRIP_NETLIST]
 set top_spef      [string map [list CORNER $corner] [setting FLAT_TOP_SPEF]]
@@ -122,24 +124,27 @@ if {[llength $partial]} {
 # ----------------------------------------------------------------------------
 # Worst slack
 # ----------------------------------------------------------------------------
-# Setup is judged at the slow corner and hold at the fast corner.
-set check [expr {[string match ss_* $corner] ? "setup" : "hold"}]
-set delay [expr {$check eq "setup" ? "max" : "min"}]
+# Setup and hold are both judged at every corner
+set checks {setup max hold min}
 
 proc slack_of {paths} {
     if {![llength $paths]} { return "" }
     return [sta::format_time [[lindex $paths 0] slack] 3]
 }
 
-set worst [slack_of [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]]
-if {$worst eq ""} {
-    fail "no constrained path found"
-    set worst none
-} elseif {$worst < 0} {
-    fail "worst $check slack $worst ns"
+set worst {}
+foreach {check delay} $checks {
+    set slack [slack_of [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]]
+    if {$slack eq ""} {
+        fail "no constrained $check path found"
+        set slack none
+    } elseif {$slack < 0} {
+        fail "worst $check slack $slack ns"
+    }
+    dict set worst $check $slack
+    report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 3 > $reports/worst_$check.rpt
 }
-report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap input_pins} -digits 3 > $reports/worst_$check.rpt
 
 # ----------------------------------------------------------------------------
 # Paths across partition boundaries
@@ -154,17 +159,19 @@ foreach strip $strips {
         fail "$strip has no pins in the flat netlist"
         continue
     }
-    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
-    set slack [slack_of $paths]
-    if {$slack eq ""} {
-        fail "no constrained path through the pins of $strip"
-        continue
+    foreach {check delay} $checks {
+        set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+        set slack [slack_of $paths]
+        if {$slack eq ""} {
+            fail "no constrained $check path through the pins of $strip"
+            continue
+        }
+        set path [lindex $paths 0]
+        dict set crossing $strip $check [list $slack [get_full_name [$path pin]]]
+        if {$slack < 0} { fail "$check slack $slack ns through the pins of $strip" }
+        report_checks -through $pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
+            -digits 3 > $reports/${strip}_$check.rpt
     }
-    set path [lindex $paths 0]
-    dict set crossing $strip [list $slack [get_full_name [$path pin]]]
-    if {$slack < 0} { fail "$check slack $slack ns through the pins of $strip" }
-    report_checks -through $pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
-        -digits 3 > $reports/${strip}_$check.rpt
 }
 
 # ----------------------------------------------------------------------------
@@ -207,8 +214,10 @@ dict for {bus member} $bus_members {
         fail "bus \"$bus\" has no pins in the flat netlist"
         continue
     }
-    set slack [slack_of [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]]
-    dict set buses $bus [expr {$slack eq "" ? "unconstrained" : $slack}]
+    foreach {check delay} $checks {
+        set slack [slack_of [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]]
+        dict set buses $bus $check [expr {$slack eq "" ? "unconstrained" : $slack}]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -298,17 +307,21 @@ if {!$dry} {
 # ----------------------------------------------------------------------------
 puts ""
 puts [format "%-8s %-14s %-6s %10s" mode corner check "slack (ns)"]
-puts [format "%-8s %-14s %-6s %10s" $mode $corner $check $worst]
-puts ""
-puts [format "%-9s %10s  %s" partition "slack (ns)" "endpoint of the worst path through its pins"]
-dict for {strip entry} $crossing {
-    lassign $entry slack endpoint
-    puts [format "%-9s %10s  %s" $strip $slack $endpoint]
+foreach {check delay} $checks {
+    puts [format "%-8s %-14s %-6s %10s" $mode $corner $check [dict get $worst $check]]
 }
 puts ""
-puts [format "%-30s %10s" bus "slack (ns)"]
-dict for {bus slack} $buses {
-    puts [format "%-30s %10s" $bus $slack]
+puts [format "%-9s %-6s %10s  %s" partition check "slack (ns)" "endpoint of the worst path through its pins"]
+dict for {strip entries} $crossing {
+    dict for {check entry} $entries {
+        lassign $entry slack endpoint
+        puts [format "%-9s %-6s %10s  %s" $strip $check $slack $endpoint]
+    }
+}
+puts ""
+puts [format "%-30s %10s %10s" bus "setup (ns)" "hold (ns)"]
+dict for {bus slacks} $buses {
+    puts [format "%-30s %10s %10s" $bus [dict get $slacks setup] [dict get $slacks hold]]
 }
 puts ""
 if {$dry} {

@@ -4,7 +4,7 @@
 # Flat timing in every mode at both corners
 # ============================================================================
 #
-# Usage: checks/flat/flat.sh final|dry [missing-spef]   (from the project root)
+# Usage: checks/flat/flat.sh final|dry [missing-spef|hold-uncertainty]   (from the project root)
 #
 # final reads each level's netlist and SPEF as written by signoff run. dry
 # writes both from the placed databases, with estimated parasitics.
@@ -49,6 +49,17 @@ fi
 if [[ $fault == missing-spef ]]; then
     rm -f "${FLAT_STRIP_SPEF/CORNER/ff_n40C_1v95}"
     echo "Removed ${FLAT_STRIP_SPEF/CORNER/ff_n40C_1v95}"
+fi
+
+# A hold uncertainty that no path meets, so that hold must fail at both
+# corners and setup passes as before
+if [[ $fault == hold-uncertainty ]]; then
+    export FLAT_SDC_DIR=$build/sdc
+    mkdir -p "$FLAT_SDC_DIR"
+    for mode in "${modes[@]}"; do
+        { cat "constraints/csc_top/$mode.sdc"; echo "set_clock_uncertainty -hold 5.0 [all_clocks]"; } >"$FLAT_SDC_DIR/$mode.sdc"
+    done
+    echo "Hold uncertainty of 5.0 ns added to copies of the mode SDCs"
 fi
 
 # ----------------------------------------------------------------------------
