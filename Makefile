@@ -32,13 +32,14 @@ include flow/common/handoff.mk
 # ============================================================================
 # The bench, coverage and mutants of both levels run beside the flow: the
 # partition through placement and its abstract, the top through placement,
-# the floorplan and scan check of both, and the early sign-off of each
-# level on its placed database.
+# the floorplan and scan check of both, the early sign-off of each level on
+# its placed database, and the bridge's own testbench under split reset
+# sampling.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-function-top ci-function-strip
 
-ci: ci-function-top ci-function-strip ci-strip strip-abstract top-place top-check strip-early top-early
+ci: ci-function-top ci-function-strip ci-strip strip-abstract top-place top-check strip-early top-early check-bridge
 
 ci-function-top:
 	taskset -c 0-3 signoff run signoff/csc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/csc_top -j 4

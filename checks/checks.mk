@@ -11,7 +11,7 @@ CHECK_TOP_ODB     ?= $(BUILD)/csc_top/placed.odb
 CHECK_OPENROAD    := taskset -c $(CHECK_CPUS) openroad -no_init -exit -threads 3
 CHECK_ENV         := CHECK_CPUS=$(CHECK_CPUS) SCAN_STRIP_ODB=$(CHECK_STRIP_ODB) SCAN_TOP_ODB=$(CHECK_TOP_ODB)
 
-.PHONY: check-own check-scan check-scan-broken check-fourstate check-fourstate-broken \
+.PHONY: check-own check-scan check-scan-broken check-fourstate check-fourstate-broken check-bridge \
         check-flat check-flat-dry check-flat-broken check-flat-hold-broken \
         check-targets check-targets-broken check-spares check-spares-broken
 
@@ -39,6 +39,12 @@ check-fourstate:
 # Passes only when the copy of the RTL without the rdo_last reset fails
 check-fourstate-broken:
 	CHECK_CPUS=$(CHECK_CPUS) checks/fourstate/fourstate.sh broken
+
+# ----------------------------------------------------------------------------
+# Bridge under split reset sampling
+# ----------------------------------------------------------------------------
+check-bridge:
+	BRIDGE_BUILD=$(BUILD)/bridge taskset -c $(CHECK_CPUS) tb/bridge.sh
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -155,8 +155,10 @@ module csc_tb;
     longint       reset_edge;
 
     // Every histogram word that the DUT wrote with a count, whatever the
-    // model expected, for measurements taken from outside
+    // model expected, for measurements taken from outside. The bin is that
+    // of the pixel's last write, from its word and byte mask.
     bit           written [STRIPS][ROWS][COLUMNS];
+    int           written_bin [STRIPS][ROWS][COLUMNS];
 
     task automatic reset_bookkeeping();
         previous_valid = 0;
@@ -189,6 +191,7 @@ module csc_tb;
             end
 
             written[item.macro_index][item.address / 32][(item.address / 2) % COLUMNS] = 1;
+            written_bin[item.macro_index][item.address / 32][(item.address / 2) % COLUMNS] = 2 * (item.address % 2) + (item.mask[2] ? 1 : 0);
 
             // an event write: oldest expected write of that word
             found = -1;
@@ -464,6 +467,101 @@ module csc_tb;
     end
 
     // ========================================================================
+    // Detector reset as the AHB domain sees it
+    // ========================================================================
+
+    // The AHB domain sees the detector reset from the second clk_ahb edge
+    // after rst_det_n falls until the fourth edge after it rises. A change
+    // closer to the first edge than SYNC_WINDOW_NS may be taken one edge
+    // late, so each edge keeps an early and a late view and either is
+    // accepted. The view is unknown before the first fall has been seen, in
+    // test mode and for a while after two changes closer than the stages.
+    localparam real SYNC_WINDOW_NS  = 0.5;
+    localparam int  VIEW_ON_EDGES   = 2;
+    localparam int  VIEW_OFF_EDGES  = 4;
+    localparam int  VIEW_HISTORY    = 256;
+
+    longint       ahb_edge = 0;
+    realtime      det_pin_time = 0;
+    int           det_pin_edges = 1000;
+    bit           det_pin_close = 0;
+    int           det_falls = 0;
+    longint       view_known_from = 1 << 40;
+    longint       view_unknown_until = -1;
+    bit           view_early = 0;
+    bit           view_late = 0;
+    bit           view_early_at [VIEW_HISTORY];
+    bit           view_late_at [VIEW_HISTORY];
+    bit           view_known_at [VIEW_HISTORY];
+
+    // edges of the latest fall and rise on which each view changed
+    longint       view_on_early = -1;
+    longint       view_on_late = -1;
+    longint       view_off_early = -1;
+    longint       view_off_late = -1;
+
+    always @(rst_det_n) begin
+        if (det_pin_edges < VIEW_OFF_EDGES + 2) view_unknown_until = ahb_edge + 2 * VIEW_OFF_EDGES;
+        det_pin_time  = $realtime;
+        det_pin_edges = 0;
+        if (rst_det_n === 1'b0) begin
+            if (det_falls == 0) view_known_from = ahb_edge + VIEW_ON_EDGES + 2;
+            det_falls++;
+            view_on_early = -1;
+            view_on_late  = -1;
+        end else begin
+            view_off_early = -1;
+            view_off_late  = -1;
+        end
+    end
+
+    realtime      ahb_rise_time = 0;
+
+    always @(posedge clk_ahb) begin
+        int late_edges;
+
+        ahb_edge++;
+        ahb_rise_time = $realtime;
+        if (det_pin_edges < 1000) det_pin_edges++;
+        if (det_pin_edges == 1) det_pin_close = ($realtime - det_pin_time < SYNC_WINDOW_NS);
+
+        if (rst_det_n === 1'b0) begin
+            late_edges = VIEW_ON_EDGES + (det_pin_close ? 1 : 0);
+            if (det_pin_edges == VIEW_ON_EDGES) begin
+                view_early    = 1'b1;
+                view_on_early = ahb_edge;
+            end
+            if (det_pin_edges == late_edges) begin
+                view_late    = 1'b1;
+                view_on_late = ahb_edge;
+            end
+        end else if (det_falls > 0) begin
+            late_edges = VIEW_OFF_EDGES + (det_pin_close ? 1 : 0);
+            if (det_pin_edges == VIEW_OFF_EDGES) begin
+                view_early     = 1'b0;
+                view_off_early = ahb_edge;
+            end
+            if (det_pin_edges == late_edges) begin
+                view_late     = 1'b0;
+                view_off_late = ahb_edge;
+            end
+        end
+
+        view_early_at[ahb_edge % VIEW_HISTORY] = view_early;
+        view_late_at[ahb_edge % VIEW_HISTORY]  = view_late;
+        view_known_at[ahb_edge % VIEW_HISTORY] = !test_mode && ahb_edge >= view_known_from && ahb_edge > view_unknown_until;
+    end
+
+    // Whether the AHB domain may see the detector reset in the given state
+    // during the cycle that follows an edge
+    function automatic bit view_may_be(longint edge_number, bit value);
+        int index = int'(edge_number % VIEW_HISTORY);
+
+        if (edge_number < 1 || ahb_edge - edge_number >= VIEW_HISTORY || !view_known_at[index]) return 1;
+        return view_early_at[index] == value || view_late_at[index] == value;
+    endfunction
+
+    // ========================================================================
     // AHB-Lite master
     // ========================================================================
 
@@ -475,6 +573,13 @@ module csc_tb;
     int           ahb_wait_cycles;
     realtime      ahb_done_time;
     longint       ahb_done_edge;
+
+    // clk_ahb edges of the last transfer: the edge that sampled its address,
+    // the edge that registered its first ERROR cycle (-1 for none) and the
+    // edge that registered hreadyout high
+    longint       ahb_address_edge;
+    longint       ahb_error_edge;
+    longint       ahb_ready_edge;
 
     // clk_ahb edges since rst_ahb_n rose, up to the release edge
     int           ahb_release_count;
@@ -505,6 +610,44 @@ module csc_tb;
 
     // 0 idle, 1 address phase driven, 2 data phase
     int           master_phase;
+
+    // A transfer posted with ahb_post_next is driven as the next address
+    // phase through the data phase of the current one, as AHB-Lite allows
+    // in wait states, and is sampled on the edge that ends the current one.
+    // With next_cancel set the master drops it in the second ERROR cycle.
+    typedef enum {NEXT_NONE, NEXT_POSTED, NEXT_ON_BUS, NEXT_SAMPLED, NEXT_ENDED, NEXT_DROPPED, NEXT_CUT} next_state_t;
+
+    next_state_t  next_state = NEXT_NONE;
+    logic [12:0]  next_address;
+    bit           next_write;
+    logic [31:0]  next_data;
+    bit           next_cancel;
+    bit           next_error;
+    logic [31:0]  next_read_data;
+    longint       next_address_edge;
+    longint       next_error_edge;
+    longint       next_ready_edge;
+
+    function automatic void ahb_post_next(logic [12:0] address, bit write, logic [31:0] data, bit cancel);
+        next_address = address;
+        next_write   = write;
+        next_data    = data;
+        next_cancel  = cancel;
+        next_state   = NEXT_POSTED;
+    endfunction
+
+    function automatic void drive_idle();
+        hsel   = 1'b0;
+        htrans = TRANS_IDLE;
+        haddr  = 13'(random32());
+        hwrite = 1'b0;
+    endfunction
+
+    // Bus idle at once, with a next transfer still on the bus dropped
+    function automatic void drop_next();
+        if (next_state == NEXT_ON_BUS) drive_idle();
+        if (next_state == NEXT_POSTED || next_state == NEXT_ON_BUS) next_state = NEXT_DROPPED;
+    endfunction
 
     task automatic ahb_transfer(input logic [12:0] address, input bit write, input logic [2:0] size,
                                 input logic [31:0] data, output logic [31:0] read_data,
@@ -558,22 +701,35 @@ module csc_tb;
 
                 // data phase
                 @(negedge clk_ahb);
+                ahb_address_edge = ahb_edge;
+                ahb_error_edge   = -1;
                 master_phase = 2;
-                hsel   = 1'b0;
-                htrans = TRANS_IDLE;
-                haddr  = 13'(random32());
-                hwrite = 1'b0;
+                if (next_state == NEXT_POSTED) begin
+                    hsel   = 1'b1;
+                    haddr  = next_address;
+                    htrans = TRANS_NONSEQ;
+                    hwrite = next_write;
+                    hsize  = 3'd2;
+                    next_state = NEXT_ON_BUS;
+                end else begin
+                    drive_idle();
+                end
                 hwdata = request_write ? request_data : random32();
                 first_error = 0;
                 cycles = 0;
                 while (rst_ahb_n && hreadyout !== 1'b1 && cycles <= 4000) begin
-                    if (hresp === 1'b1) first_error = 1;
+                    if (hresp === 1'b1 && !first_error) begin
+                        first_error    = 1;
+                        ahb_error_edge = ahb_edge;
+                        if (next_cancel) drop_next();
+                    end
                     @(negedge clk_ahb);
                     cycles++;
                 end
                 if (cycles > 4000) fail($sformatf("AHB transfer to %h never ends", request_address));
                 if (!rst_ahb_n || cycles > 4000) begin
                     result_aborted = 1;
+                    drop_next();
                     disable transfer;
                 end
                 result_error    = (hresp === 1'b1);
@@ -581,13 +737,82 @@ module csc_tb;
                 ahb_wait_cycles = cycles;
                 ahb_done_time   = $realtime;
                 ahb_done_edge   = det_edge;
+                ahb_ready_edge  = ahb_edge;
                 if (result_error && !first_error) fail($sformatf("ERROR response to %h without its first cycle", request_address));
+                check_detector_view(request_address, request_write, request_size, request_trans, result_error, result_data,
+                                    ahb_address_edge, ahb_error_edge, ahb_ready_edge);
                 @(posedge clk_ahb);
             end
+            if (result_aborted) drop_next();
             master_phase = 0;
             done_count++;
+
+            // data phase of the next transfer, sampled on the edge just passed
+            if (next_state == NEXT_ON_BUS) begin : next_transfer
+                next_state = NEXT_SAMPLED;
+                @(negedge clk_ahb);
+                next_address_edge = ahb_edge;
+                next_error_edge   = -1;
+                drive_idle();
+                hwdata = next_write ? next_data : random32();
+                first_error = 0;
+                cycles = 0;
+                while (rst_ahb_n && hreadyout !== 1'b1 && cycles <= 4000) begin
+                    if (hresp === 1'b1 && !first_error) begin
+                        first_error     = 1;
+                        next_error_edge = ahb_edge;
+                    end
+                    @(negedge clk_ahb);
+                    cycles++;
+                end
+                if (cycles > 4000) fail($sformatf("AHB transfer to %h never ends", next_address));
+                if (!rst_ahb_n || cycles > 4000) begin
+                    next_state = NEXT_CUT;
+                    disable next_transfer;
+                end
+                next_error      = (hresp === 1'b1);
+                next_read_data  = hrdata;
+                next_ready_edge = ahb_edge;
+                if (next_error && !first_error) fail($sformatf("ERROR response to %h without its first cycle", next_address));
+                check_detector_view(next_address, next_write, 3'd2, TRANS_NONSEQ, next_error, next_read_data, next_address_edge, next_error_edge, next_ready_edge);
+                next_state = NEXT_ENDED;
+                @(posedge clk_ahb);
+            end
         end
     end
+
+    // Every transfer against the AHB domain's view of the detector reset.
+    // STATUS[0] returns the view in the cycle before the address edge. A
+    // detector-domain access sampled while the view is 1 ends with ERROR at
+    // once, and one that waits may end with OKAY only while the view is 0.
+    function automatic bit is_detector_register(logic [12:0] address);
+        return (address >= ADDR_NOISE_FLOOR && address <= ADDR_THRESHOLD0 + 12) ||
+               (address >= ADDR_ERRORS && address <= ADDR_FRAME) || address >= ADDR_TRIM;
+    endfunction
+
+    function automatic void check_detector_view(logic [12:0] address, bit write, logic [2:0] size, logic [1:0] trans, bit error, logic [31:0] data,
+                                                longint address_edge, longint error_edge, longint ready_edge);
+        longint prior = address_edge - 1;
+
+        if (trans != TRANS_NONSEQ || size != 3'd2 || address[1:0] != 2'd0) return;
+        if (address == ADDR_STATUS && !write && !error && !view_may_be(prior, data[0])) begin
+            if (data[0]) fail($sformatf("STATUS[0] reads 1 in the cycle after clk_ahb edge %0d, where the AHB domain does not see the detector reset", prior));
+            else fail($sformatf("STATUS[0] reads 0 in the cycle after clk_ahb edge %0d, where the AHB domain sees the detector reset", prior));
+        end
+        if (!is_detector_register(address) || (write && (address == ADDR_DEAD_TIME || address == ADDR_FRAME))) return;
+        if (!view_may_be(prior, 1'b0) && !error) begin
+            fail($sformatf("access to %h sampled on clk_ahb edge %0d while the AHB domain sees the detector reset ended with OKAY", address, address_edge));
+        end else if (!view_may_be(prior, 1'b0) && error_edge != address_edge) begin
+            fail($sformatf("access to %h sampled on clk_ahb edge %0d while the AHB domain sees the detector reset: ERROR registered on edge %0d, not on the address edge",
+                           address, address_edge, error_edge));
+        end
+        if (!error && !view_may_be(ready_edge - 1, 1'b0)) begin
+            fail($sformatf("access to %h ended with OKAY on clk_ahb edge %0d after the AHB domain saw the detector reset", address, ready_edge));
+        end
+        if (error && ready_edge != error_edge + 1) begin
+            fail($sformatf("ERROR to %h registered on clk_ahb edge %0d with hreadyout high on edge %0d, not a two-cycle response", address, error_edge, ready_edge));
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Register access with model update
@@ -903,6 +1128,9 @@ module csc_tb;
         event_writes   = 0;
         ahb_wait_cycles = 0;
         ahb_done_time  = 0;
+        ahb_address_edge = -1;
+        ahb_error_edge = -1;
+        ahb_ready_edge = -1;
 
         rst_det_n  = 1'b1;
         rst_ahb_n  = 1'b1;

@@ -30,7 +30,10 @@
     endtask
 
     function automatic void clear_written();
-        foreach (written[s, r, c]) written[s][r][c] = 0;
+        foreach (written[s, r, c]) begin
+            written[s][r][c]     = 0;
+            written_bin[s][r][c] = -1;
+        end
     endfunction
 
     function automatic void clear_latency();
@@ -1119,6 +1122,140 @@
 
         test_exact_energy();
         check_errors("after the exact energies");
+
+        noise_floor_changes();
+        check_errors("after the noise floor changes");
+    endtask
+
+    // ========================================================================
+    // Noise floor changed between rows
+    // ========================================================================
+
+    // Row 6 holds 50 in every column and row 7 a value in every even column.
+    // A lone winner in row 11 shows that the frame counts.
+    function automatic csc_scan floor_scan(int row7_value);
+        csc_scan scan = new();
+
+        for (int g = 0; g < MATRIX_COLUMNS; g++) begin
+            scan.pixels[6][g] = 50;
+            if (g % 2 == 0) scan.pixels[7][g] = row7_value;
+        end
+        put_lone(scan, 11, 9, 120);
+        return scan;
+    endfunction
+
+    // Queue the scan and stop the matrix after the slot of row 6.
+    task automatic pause_after_row6(csc_scan scan);
+        longint row0;
+
+        queue_scan(scan, row0);
+        wait_edge(row0 + 6 * row_spacing);
+        matrix_on = 0;
+        clear_written();
+    endtask
+
+    // Resume with row 7 captured on the given edge, the shutter pin first
+    // sampled high lead edges before it, and close the frame after one scan.
+    task automatic resume_row7(longint row7, int lead);
+        next_capture = row7;
+        matrix_on = 1;
+        shutter_at(row7 - lead, 1'b1);
+        wait_edge(row7 + ROWS * row_spacing - 4);
+        shutter = 1'b0;
+        wait_frames_done();
+    endtask
+
+    // Row 7 events of every strip: the expected bin, or -1 for none
+    function automatic void check_row7(int bin, string when);
+        for (int s = 0; s < STRIPS; s++) begin
+            if (!written[s][11][9]) fail($sformatf("%s: control winner of strip %0d row 11 not counted", when, s));
+            for (int c = 0; c < COLUMNS; c++) begin
+                if (bin < 0 || c % 2 == 1) begin
+                    if (written[s][7][c]) fail($sformatf("%s: strip %0d pixel %0d counted in bin %0d, expected no event", when, s, 7 * COLUMNS + c, written_bin[s][7][c]));
+                end else if (!written[s][7][c]) begin
+                    fail($sformatf("%s: strip %0d pixel %0d not counted, expected bin %0d", when, s, 7 * COLUMNS + c, bin));
+                end else if (written_bin[s][7][c] != bin) begin
+                    fail($sformatf("%s: strip %0d pixel %0d counted in bin %0d, expected bin %0d", when, s, 7 * COLUMNS + c, written_bin[s][7][c], bin));
+                end
+            end
+        end
+    endfunction
+
+    // The matrix pauses after row 6 with the shutter low and NOISE_FLOOR is
+    // written during the pause. Row 7 is the first row captured with the
+    // shutter high, so its window must use the new floor in all three rows.
+    // From 60 to 0 the 50s of row 6 beat the 40s of row 7, which leaves no
+    // event. From 0 to 60 the 200s of row 7 win without the 50s, an energy
+    // of exactly 200 that thresholds 200 and 201 place in bin 1.
+    task automatic noise_floor_changes();
+        csc_scan scan;
+        longint row7;
+        longint post;
+        logic [31:0] data;
+        bit error;
+        bit aborted;
+        bit seen_okay;
+        bit seen_error;
+        string outcome;
+
+        note("NOISE_FLOOR changed while the matrix pauses after row 6");
+        scan_source = SCANS_ZERO;
+        ready_mode = READY_HIGH;
+        scan = floor_scan(40);
+        write_trims_for(scan, plain_trim(128));
+
+        for (int lead = 3; lead <= 5; lead++) begin
+            write_config(60, 0, 250, 2047, 2047);
+            pause_after_row6(floor_scan(40));
+            reg_write(ADDR_NOISE_FLOOR, 32'd0);
+            wait_det(300);
+            resume_row7(det_edge + 20, lead);
+            check_row7(-1, $sformatf("NOISE_FLOOR 60 to 0, shutter first sampled %0d edges before row 7", lead));
+        end
+
+        write_config(0, 0, 200, 201, 2047);
+        pause_after_row6(floor_scan(200));
+        reg_write(ADDR_NOISE_FLOOR, 32'd60);
+        wait_det(300);
+        resume_row7(det_edge + 20, 3);
+        check_row7(1, "NOISE_FLOOR 0 to 60");
+
+        // The write is posted at a fixed point and row 7 moved one edge
+        // earlier each step, with the shutter first sampled 3 edges before
+        // it. Early steps end with OKAY, late ones find the shutter high and
+        // end with ERROR, so the last OKAY is a write taken right before the
+        // rise. Either floor, in force alone, leaves row 7 without an event.
+        note("NOISE_FLOOR 60 to 0 racing the shutter rise");
+        write_config(60, 0, 250, 2047, 2047);
+        seen_okay  = 0;
+        seen_error = 0;
+        for (int step = 0; step < 14; step++) begin
+            reg_write(ADDR_NOISE_FLOOR, 32'd60);
+            pause_after_row6(floor_scan(40));
+            wait_det(20);
+            @(negedge clk_ahb);
+            post = det_edge;
+            row7 = post + 19 - step;
+            fork
+                ahb_transfer(ADDR_NOISE_FLOOR, 1, 3'd2, 32'd0, data, error, aborted);
+                resume_row7(row7, 3);
+            join
+            if (aborted) begin
+                fail("NOISE_FLOOR write racing the shutter cut by reset");
+                outcome = "cut";
+            end else if (error) begin
+                seen_error = 1;
+                outcome = "refused";
+            end else begin
+                if (seen_error) fail($sformatf("row 7 %0d edges after the post: write ended with OKAY after an earlier step gave ERROR", row7 - post));
+                seen_okay = 1;
+                outcome = "done";
+                model_write(ADDR_NOISE_FLOOR, 32'd0);
+            end
+            note($sformatf("NOISE_FLOOR write %s, row 7 captured %0d edges after the post", outcome, row7 - post));
+            check_row7(-1, $sformatf("NOISE_FLOOR write %s, row 7 captured %0d edges after the post", outcome, row7 - post));
+        end
+        if (!seen_okay || !seen_error) fail($sformatf("race sweep saw OKAY %b, ERROR %b", seen_okay, seen_error));
     endtask
 
     // ========================================================================
@@ -1270,9 +1407,9 @@
     // request, two clk_det stages and the acknowledge register take at most
     // one and a half clk_ahb periods, two clk_ahb stages bring the
     // acknowledge back and one edge ends the transfer, which is five wait
-    // states at any phase. An access right behind another detector-domain
-    // access may take one more while the previous acknowledge falls. The
-    // interface gives no figure for either.
+    // states at any phase. The master below starts its next access a cycle
+    // after the previous detector-domain access ends, which takes one more
+    // while the previous acknowledge falls.
     localparam int BRIDGE_WAITS_IDLE = 5;
     localparam int BRIDGE_WAITS_BUSY = 6;
 
@@ -1476,6 +1613,14 @@
         rst_ahb_n = 1'b1;
     endtask
 
+    // An AHB-Lite master drives IDLE while HRESETn is low, so the bus goes
+    // idle on the assertion itself.
+    task automatic assert_ahb_reset_idle();
+        assert_ahb_reset();
+        drop_next();
+        if (master_phase == 1) drive_idle();
+    endtask
+
     // Returns just after the release edge, so that a transfer requested
     // now is presented in the first cycle allowed after it.
     task automatic wait_ahb_release();
@@ -1540,6 +1685,9 @@
                 return;
             end
             if (error && released) fail($sformatf("%s ended with ERROR after STATUS[0] cleared", name));
+            if (error && !view_may_be(ahb_address_edge - 1, 1'b1)) begin
+                fail($sformatf("%s sampled on clk_ahb edge %0d, after the AHB domain saw the release, ended with ERROR", name, ahb_address_edge));
+            end
             if (!error) begin
                 if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
                 reg_check(ADDR_STATUS, 32'h0, {"STATUS after ", name});
@@ -1549,6 +1697,36 @@
             if (status[0] == 1'b0) released = 1;
         end
         fail($sformatf("%s still ends with ERROR after %0d tries", name, attempts));
+    endtask
+
+    // A detector-domain access that was waiting when rst_det_n fell alone.
+    // It may end with OKAY on an edge before the AHB domain sees the reset,
+    // a read then returning a value from low to high (-1 for any). Otherwise
+    // it ends with a two-cycle ERROR registered on the edge after the AHB
+    // domain starts to see the reset, or on its address edge if that came
+    // later. The edges are the access's own, as the master records them.
+    task automatic check_cut_by_det_reset(bit error, logic [31:0] data, longint low, longint high,
+                                          longint address_edge, longint error_edge, longint ready_edge, string where);
+        while (view_on_late < 0 && rst_det_n === 1'b0) @(negedge clk_ahb);
+        if (view_on_early < 0 || view_on_late < 0) begin
+            fail($sformatf("%s: the AHB domain never saw the detector reset", where));
+            return;
+        end
+        if (error) note($sformatf("%s: ERROR from clk_ahb edge %0d, the AHB domain sees the reset from edge %0d", where, error_edge, view_on_early));
+        else note($sformatf("%s: OKAY on clk_ahb edge %0d, the AHB domain sees the reset from edge %0d", where, ready_edge, view_on_early));
+        if (!error) begin
+            if (ready_edge > view_on_late) begin
+                fail($sformatf("%s: OKAY registered on clk_ahb edge %0d, after the AHB domain saw the reset on edge %0d", where, ready_edge, view_on_late));
+            end
+            if (low >= 0 && (longint'(data) < low || longint'(data) > high)) begin
+                fail($sformatf("%s: OKAY with data %h, expected the value read before the reset (%0d to %0d)", where, data, low, high));
+            end
+        end else if (error_edge == address_edge && address_edge > view_on_early) begin
+            return;
+        end else if (error_edge < view_on_early + 1 || error_edge > view_on_late + 1) begin
+            fail($sformatf("%s: ERROR registered on clk_ahb edge %0d, expected on edge %0d to %0d, after the AHB domain sees the reset", where, error_edge,
+                           view_on_early + 1, view_on_late + 1));
+        end
     endtask
 
     // Reset values of every detector-domain register
@@ -1632,6 +1810,8 @@
         bit waiting;
         int beats;
         int aborted_before;
+        longint dead_first;
+        longint dead_last;
 
         note(reading ? "detector reset alone during a readout" : "detector reset alone while counting");
         scan_source = SCANS_CLUSTERS;
@@ -1646,12 +1826,14 @@
 
         waiting = 0;
         aborted_before = frames_aborted;
+        dead_first = model.dead_time;
         fork
             ahb_transfer(ADDR_DEAD_TIME, 0, 3'd2, 32'd0, data, error, aborted);
             begin
                 wait (master_phase == 2);
                 #(ahb_period_ns * random_fraction());
                 waiting = (master_phase == 2 && hreadyout === 1'b0);
+                dead_last = model.dead_time;
                 assert_det_reset();
                 reset_strobes = 1;
                 #0.05;
@@ -1659,7 +1841,8 @@
             end
         join
         if (aborted) fail("status read cut by a detector reset alone");
-        else if (waiting && !error) fail("status read waiting at the detector reset not ended with ERROR");
+        else if (waiting) check_cut_by_det_reset(error, data, dead_first, dead_last, ahb_address_edge, ahb_error_edge, ahb_ready_edge,
+                                                 "status read waiting at the detector reset");
 
         reg_check(ADDR_STATUS, 32'h1, "STATUS in a detector reset");
         reg_check(ADDR_ID, ID_VALUE, "ID in a detector reset");
@@ -1859,6 +2042,8 @@
         bit error;
         bit aborted;
         bit waiting;
+        longint dead_first;
+        longint dead_last;
 
         state = random_below(3);
         note($sformatf("minimum reset of kind %0d from traffic state %0d", kind, state));
@@ -1881,17 +2066,22 @@
         endcase
 
         waiting = 0;
+        dead_first = model.dead_time;
         fork
             ahb_transfer(ADDR_DEAD_TIME, 0, 3'd2, 32'd0, data, error, aborted);
             begin
                 wait (master_phase != 0);
                 #(ahb_period_ns * real'(random_range(5, 500)) / 100.0);
                 waiting = (master_phase != 0) && !(master_phase == 2 && hreadyout === 1'b1);
+                dead_last = model.dead_time;
                 if (random_below(2) == 0) shutter = 1'b0;
                 minimum_resets(det, ahb);
             end
         join
-        if (det && !ahb && waiting && !error) fail("status read waiting at the detector reset not ended with ERROR");
+        if (det && !ahb && waiting && !aborted) begin
+            check_cut_by_det_reset(error, data, dead_first, dead_last, ahb_address_edge, ahb_error_edge, ahb_ready_edge,
+                                   "status read waiting at the detector reset");
+        end
         if (!ahb && aborted) fail("status read cut by a detector reset alone");
 
         if (ahb) begin
@@ -1968,7 +2158,10 @@
         cut_aborted = aborted;
         if (phase == 0 && (cut_error || cut_aborted)) fail($sformatf("%s: access done before the reset later failed", where));
         if (!ahb && cut_aborted) fail($sformatf("%s: aborted without an AHB reset", where));
-        if (det && !ahb && phase != 0 && !(phase == 2 && ready === 1'b1) && !cut_error) fail($sformatf("%s: waiting access not ended with ERROR", where));
+        if (det && !ahb && phase != 0 && !(phase == 2 && ready === 1'b1) && !cut_aborted) begin
+            check_cut_by_det_reset(cut_error, data, write ? -1 : longint'(old_value), write ? -1 : longint'(old_value),
+                                   ahb_address_edge, ahb_error_edge, ahb_ready_edge, {where, ": waiting access"});
+        end
         if (!write && !cut_error && !cut_aborted && data !== old_value) fail($sformatf("%s: read %h, expected %h", where, data, old_value));
 
         // first access allowed after the resets, to another register
@@ -1998,6 +2191,135 @@
         model.threshold[1] = det ? 0 : int'(other_value);
     endtask
 
+    // ========================================================================
+    // Resets with the next transfer held on the bus
+    // ========================================================================
+
+    // A NOISE_FLOOR access waits on the bridge while the master holds a
+    // THRESHOLD1 write on the bus as its next address phase. One minimum
+    // reset alone falls a number of clk_det cycles after the access's address
+    // phase is driven, on odd offsets just before a clk_ahb edge. The master
+    // drives IDLE from the assertion of rst_ahb_n on, and drops the write in
+    // the second ERROR cycle at random. Both transfers must end as stated for
+    // the reset, and THRESHOLD1 changes only by its own write once sampled.
+    task automatic cut_with_next_held(bit write, int offset, bit ahb);
+        logic [31:0] old_floor;
+        logic [31:0] new_floor;
+        logic [31:0] old_threshold;
+        logic [31:0] new_threshold;
+        logic [31:0] data;
+        logic [31:0] floor;
+        logic [31:0] threshold;
+        logic [31:0] value;
+        bit error;
+        bit aborted;
+        bit cut_error;
+        bit cut_aborted;
+        bit waiting;
+        int phase;
+        logic ready;
+        next_state_t next_at_fall;
+        realtime fall;
+        string operation;
+        string reset_name;
+        string where;
+
+        operation  = write ? "write" : "read";
+        reset_name = ahb ? "AHB" : "detector";
+        where = $sformatf("NOISE_FLOOR %s with a THRESHOLD1 write held behind it, %s reset %0d clk_det cycles in", operation, reset_name, offset);
+        old_floor     = value_other_than(32'h0, 32'h0, 8);
+        new_floor     = value_other_than(old_floor, old_floor, 8);
+        old_threshold = value_other_than(old_floor, new_floor, 11);
+        new_threshold = value_other_than(old_threshold, new_floor, 11);
+        reg_write(ADDR_NOISE_FLOOR, old_floor);
+        reg_write(ADDR_THRESHOLD0 + 4, old_threshold);
+
+        ahb_post_next(ADDR_THRESHOLD0 + 4, 1, new_threshold, random_below(2) == 0);
+        fork
+            ahb_transfer(ADDR_NOISE_FLOOR, write, 3'd2, new_floor, data, error, aborted);
+            begin
+                @(negedge clk_ahb);
+                #(det_period_ns * real'(offset));
+                if (offset % 2 == 1) begin
+                    fall = ahb_rise_time + ahb_period_ns;
+                    while (fall - $realtime < 0.25) fall += ahb_period_ns;
+                    #(fall - $realtime - real'(random_range(20, 200)) / 1000.0);
+                end else begin
+                    #(det_period_ns * random_fraction());
+                end
+                phase = master_phase;
+                ready = hreadyout;
+                next_at_fall = next_state;
+                if (ahb) assert_ahb_reset_idle();
+                else assert_det_reset();
+                #(reset_min_ns());
+                if (ahb) release_ahb_reset();
+                else release_det_reset();
+            end
+        join
+        cut_error   = error;
+        cut_aborted = aborted;
+        while (next_state == NEXT_POSTED || next_state == NEXT_ON_BUS || next_state == NEXT_SAMPLED) @(negedge clk_ahb);
+        note($sformatf("%s: access error %b aborted %b, write behind it %s", where, cut_error, cut_aborted, next_state.name()));
+
+        // both transfers against the reset
+        waiting = phase != 0 && !(phase == 2 && ready === 1'b1);
+        if (phase == 0 && (cut_error || cut_aborted)) fail($sformatf("%s: access done before the reset later failed", where));
+        if (!ahb && cut_aborted) fail($sformatf("%s: aborted without an AHB reset", where));
+        if (!ahb && waiting && !cut_aborted) begin
+            check_cut_by_det_reset(cut_error, data, write ? -1 : longint'(old_floor), write ? -1 : longint'(old_floor),
+                                   ahb_address_edge, ahb_error_edge, ahb_ready_edge, {where, ": access"});
+        end
+        if (!write && !cut_error && !cut_aborted && data !== old_floor) fail($sformatf("%s: read %h, expected %h", where, data, old_floor));
+        if (!ahb && next_state == NEXT_CUT) fail($sformatf("%s: write behind it cut without an AHB reset", where));
+        if (!ahb && next_state == NEXT_ENDED && (next_at_fall == NEXT_ON_BUS || next_at_fall == NEXT_SAMPLED)) begin
+            check_cut_by_det_reset(next_error, next_read_data, -1, -1, next_address_edge, next_error_edge, next_ready_edge, {where, ": write behind it"});
+        end
+
+        // first access allowed after the reset, then the values it left
+        if (ahb) begin
+            wait_ahb_release();
+            ahb_transfer(ADDR_THRESHOLD0 + 4, 0, 3'd2, 32'd0, threshold, error, aborted);
+            if (error || aborted) fail($sformatf("%s: THRESHOLD1 read in the first cycle after the reset: error %b aborted %b", where, error, aborted));
+        end else begin
+            reads_after_det_reset(ADDR_THRESHOLD0 + 4, 32'h0, {"THRESHOLD1 after a ", where});
+            reg_read(ADDR_THRESHOLD0 + 4, threshold);
+        end
+        reg_read(ADDR_NOISE_FLOOR, floor);
+        if (!ahb) begin
+            if (floor !== 32'h0) fail($sformatf("%s: NOISE_FLOOR %h, expected its reset value", where, floor));
+        end else begin
+            if (!write || (cut_error && !cut_aborted)) begin
+                if (floor !== old_floor) fail($sformatf("%s: NOISE_FLOOR %h, expected the old value %h", where, floor, old_floor));
+            end else if (!cut_aborted) begin
+                if (floor !== new_floor) fail($sformatf("%s: NOISE_FLOOR %h, expected the new value %h", where, floor, new_floor));
+            end else if (floor !== old_floor && floor !== new_floor) begin
+                fail($sformatf("%s: NOISE_FLOOR %h, expected %h or %h", where, floor, old_floor, new_floor));
+            end
+            case (next_state)
+                NEXT_ENDED: value = next_error ? old_threshold : new_threshold;
+                NEXT_CUT:   value = (threshold === new_threshold) ? new_threshold : old_threshold;
+                default:    value = old_threshold;
+            endcase
+            if (threshold !== value) begin
+                fail($sformatf("%s: THRESHOLD1 %h, expected %h (old %h, its write of %h %s)", where, threshold, value, old_threshold, new_threshold, next_state.name()));
+            end
+            for (int k = 0; k < BINS; k++) begin
+                if (k != 1) reg_check(ADDR_THRESHOLD0 + 13'(4 * k), 32'(model.threshold[k]), $sformatf("THRESHOLD%0d after a %s", k, where));
+            end
+        end
+
+        // nothing half done appears later
+        wait_det(40);
+        reg_read(ADDR_NOISE_FLOOR, value);
+        if (value !== floor) fail($sformatf("%s: NOISE_FLOOR changed from %h to %h after the reset", where, floor, value));
+        reg_read(ADDR_THRESHOLD0 + 4, value);
+        if (value !== threshold) fail($sformatf("%s: THRESHOLD1 changed from %h to %h after the reset", where, threshold, value));
+        model.noise_floor  = int'(floor[7:0]);
+        model.threshold[1] = int'(threshold[10:0]);
+        next_state = NEXT_NONE;
+    endtask
+
     task automatic test_resets_minimum();
         int span;
 
@@ -2019,6 +2341,15 @@
         for (int write = 0; write < 2; write++) begin
             for (int offset = 0; offset <= span; offset++) begin
                 for (int kind = 0; kind < 3; kind++) cut_transfer(write, offset, kind);
+            end
+        end
+
+        // over the access and the write held behind it
+        note("minimum resets alone with the next transfer held on the bus");
+        span = 2 * (2 * ahb_wait_cycles + 4) + 2;
+        for (int write = 0; write < 2; write++) begin
+            for (int offset = 0; offset <= span; offset++) begin
+                for (int ahb = 0; ahb < 2; ahb++) cut_with_next_held(write, offset, ahb);
             end
         end
         wait_sweep_done();

@@ -5,21 +5,25 @@
 # ============================================================================
 #
 # Usage: tb/run.sh [plusargs filter]   (from the project root)
+#
+# BENCH_BUILD sets the build folder and BENCH_RTL the folder that replaces
+# rtl/ in the design's file list.
 
 set -euo pipefail
 
 design=designs/csc_top.json
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 filter=${1:-}
 
 mkdir -p "$build"
 
 # file lists and runs from the design description
-mapfile -t sources < <(python3 -c "import json; d = json.load(open('$design')); print('\n'.join(d['files'] + d['bench']['files']))")
+mapfile -t sources < <(python3 -c "import json; d = json.load(open('$design')); print('\n'.join([f.replace('rtl/', '$rtl/', 1) if f.startswith('rtl/') else f for f in d['files']] + d['bench']['files']))")
 mapfile -t runs < <(python3 -c "import json; d = json.load(open('$design')); print('\n'.join(d['bench']['plusargs']))")
 
-verilator --binary --timing -j 4 --threads 1 \
+verilator --binary --timing -j 3 --threads 1 \
     --top-module csc_tb --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -DFUNCTIONAL -DUNIT_DELAY= \
