@@ -214,23 +214,25 @@ block. The chip must place nothing in the keep-out on any layer.
 The top's port budgets are listed in the following table. They count from
 the mean clock arrival at the block's registers and are the time that the
 chip may use outside the block. The functional budgets of the row, shutter,
-readout and AHB-Lite ports are the specification's limits, and the scan and
-test budgets take the readout's.
+readout and AHB-Lite ports are the specification's limits, and in the
+functional mode the scan and test budgets take the readout's. In the shift
+mode the other ports keep their functional budgets, and the scan and test
+pins get 10.0 ns each way.
 
 ===========  ====  =========  ==========  ====================================
 Group        Dir   func (ns)  shift (ns)  Ports
 ===========  ====  =========  ==========  ====================================
-row slices   in    6.1        4.4         row_pixels, row_strobe
+row slices   in    6.1        6.1         row_pixels, row_strobe
 shutter      in    4.4        4.4         shutter
 readout in   in    4.4        4.4         rdo_ready
 readout out  out   4.4        4.4         rdo_data, rdo_valid, rdo_last
-AHB-Lite in  in    10.0       4.4         hsel, haddr, htrans, hwrite, hsize,
+AHB-Lite in  in    10.0       10.0        hsel, haddr, htrans, hwrite, hsize,
                                           hwdata, hready
-AHB-Lite     out   10.0       4.4         hrdata, hreadyout, hresp
+AHB-Lite     out   10.0       10.0        hrdata, hreadyout, hresp
 out
-scan in      in    4.4        4.4         scan_en, scan_in[8:0]
-scan out     out   4.4        4.4         scan_out[8:0]
-test         in    4.4        4.4         test_mode
+scan in      in    4.4        10.0        scan_en, scan_in[8:0]
+scan out     out   4.4        10.0        scan_out[8:0]
+test         in    4.4        10.0        test_mode
 ===========  ====  =========  ==========  ====================================
 
 The block's inputs were closed with a sky130_fd_sc_hd__buf_4 driving each

@@ -142,7 +142,9 @@ strobe).
 
 The events of a window whose completing row is captured after the drain has
 ended and before the flag is cleared are dropped. With the matrix scanning
-as section 3.1 requires, there are none.
+as section 3.1 requires, there are none. A completing row captured inside
+the drain later than section 3.1 allows can corrupt histogram counters,
+because its events are written after the readout has started.
 
 4.3 Falls during a readout
 --------------------------
@@ -155,11 +157,15 @@ still set. A fall sampled on the edge that clears the flag sets the flag again
 on the next edge, like any other fall. Nothing is counted while the flag is
 set, so such a frame reads all zero. The stream therefore carries exactly one
 frame for every fall. The pending count saturates at 15, and a fall that finds
-it at 15 sets the frame-lost bit in ERRORS.
+it at 15 sets the frame-lost bit in ERRORS. A fall sampled one edge before
+the end of a readout or of the sweep that has frames pending is counted after
+that end decreases the count, so it gets its frame and never sets the
+frame-lost bit.
 
-The flag is cleared when the last clear is written, while up to 9 beats of the
-frame (more if rdo_ready is low) still wait in the skid buffer. Counting can
-therefore resume before the sink has seen rdo_last.
+The flag is cleared on the sixth clk_det edge after the transfer of the
+1,015th beat, while up to 9 beats of the frame still wait in the skid buffer
+and the output register. Counting can therefore resume before the sink has
+seen rdo_last.
 
 5. Binning and counting
 =======================
@@ -228,7 +234,8 @@ starts from zero.
 After a detector reset the block writes zero to every word of the four
 histograms, which takes 512 cycles plus 3 cycles for the last writes of the
 east histograms to land. The closing flag is held during the sweep,
-so no row is counted, and a fall during it is a pending frame.
+so no row is counted, and a fall during it is a pending frame. The flag is
+cleared on the 515th clk_det edge after the domain leaves reset.
 
 7. Registers
 ============
@@ -240,14 +247,18 @@ The registers are read and written over the AHB-Lite slave with 32-bit
 transfers (hsize = 2) to word-aligned addresses. The following transfers end
 with a two-cycle ERROR response and have no effect: another size, an
 unaligned or unmapped address, a write to a read-only register, and every
-access to a detector-domain register while the detector domain is in reset.
+access to a detector-domain register while STATUS[0] is 1 (section 8.1).
 IDLE and BUSY transfers get a zero-wait OKAY.
 
 Registers of the AHB domain answer with no wait state. An access to a
 detector-domain register crosses to clk_det and back, and hreadyout is low
-until it has been done. With acquisition idle, such an access takes at most 5
-wait states, and at most 6 when it follows another detector-domain access
-directly. Configuration (NOISE_FLOOR, THRESHOLD0 to 3 and the
+until it has been done. A register access takes 5 wait states and a trim
+access 7 (8 for strips 0 and 1 when the acknowledge meets a clk_ahb edge), at
+any time for status registers and with acquisition idle for configuration.
+An access whose address phase is sampled on the edge that ends another
+detector-domain access takes 2 more, and one sampled a cycle later 1 more.
+These figures are for 90 and 45 MHz. The two clocks may run at any ratio.
+Configuration (NOISE_FLOOR, THRESHOLD0 to 3 and the
 trim table) may be read or written only while acquisition is idle, which means
 that the shutter sent to the strips is low and no drain is running. The
 shutter that decides is the registered pin and'ed with 'not closing', as it
@@ -263,7 +274,9 @@ The trim tables serve the rebin pipelines on the same SRAM port. An event's
 trim read has priority, and a trim access from the bus waits for the next
 cycle without an event on that port. A configuration change takes effect at
 every strip and rebin pipeline within 4 cycles of the access's end, well
-before a row can be counted with it.
+before a row can be counted with it. A change of NOISE_FLOOR applies to every
+window evaluated after it takes effect, including its rows captured before
+the change.
 
 7.2 Register map
 ----------------
@@ -287,8 +300,8 @@ Offset     Name           Domain  Access  Reset         Fields
 0x1000     TRIM           det     RW      undefined     1,024 words, see below
 =========  =============  ======  ======  ============  =====================================
 
-Unused bits read as zero and are ignored on writes. STATUS[0] is 1 from the
-assertion of rst_det_n until the AHB domain has seen its release.
+Unused bits read as zero and are ignored on writes. STATUS[0] is 1 while the
+AHB domain sees the detector reset, over the edges given in section 8.1.
 
 The fields of ERRORS are listed in the following table. Writing 1 to a bit
 clears it. A bit that is set and cleared in the same cycle stays set.
@@ -302,6 +315,11 @@ Bits       ERRORS field
 [12]       frame lost, the pending count was full
 =========  =================================================
 
+A strobe mismatch sets its bits on the third clk_det edge after the earlier
+of the two captures, a queue overflow on the sixth edge after the capture of
+the completing row (the seventh for a row 15 winner), and a lost frame on the
+second edge after the fall.
+
 The fields of FRAME are listed in the following table.
 
 =========  =================================================
@@ -309,7 +327,7 @@ Bits       FRAME field
 =========  =================================================
 [0]        closing flag
 [1]        drain running
-[2]        readout running
+[2]        readout running, from the end of the drain to the last clear
 [3]        clear sweep running
 [7:4]      pending frames
 =========  =================================================
@@ -340,8 +358,20 @@ detector reset alone does the following:
 - every trim word is undefined, because an event's trim read can be cut by
   the reset inside the SRAM's setup window. Software must write the trim table
   again before the next frame;
-- an AHB access to a detector-domain register that is waiting ends with ERROR,
-  and later ones end with ERROR until the AHB domain has seen the release.
+- an AHB access to a detector-domain register ends with ERROR while the AHB
+  domain sees the reset, as given below.
+
+The AHB domain sees the detector reset from the second rising edge of clk_ahb
+after rst_det_n falls (the third when the fall comes too close to the first
+edge for the synchronizer to take it) until the fourth edge after rst_det_n
+rises (the fifth when the rise comes too close), and STATUS[0] is 1 exactly
+over that interval. An access to a detector-domain register that is still
+waiting after the edge that sets STATUS[0] ends with a two-cycle ERROR. One
+that the detector domain did before rst_det_n fell can still end with OKAY if
+hreadyout rises no later than that edge, and a read then returns the value
+read before the reset. Every access to a detector-domain register whose
+address phase is sampled after that edge, up to and including the clk_ahb
+edge that clears STATUS[0], ends with a two-cycle ERROR.
 
 Row strobes and the shutter are ignored while the domain is in reset. The
 matrix's row sequencer is reset by the same rst_det_n. Its first strobe after
@@ -349,9 +379,10 @@ the reset must come no earlier than 8 cycles after rst_det_n rises, so that
 the block is out of reset whatever the synchronizer's timing, and it carries
 row 0.
 
-With test_mode high the pin bypasses the synchronizer and the release stages,
-so the detector domain leaves reset when rst_det_n rises. The first rising
-edge of clk_det after the rise can then already take a slice, as row 0.
+With test_mode high the pin bypasses the synchronizers and the release
+stages, so the detector domain leaves reset, and STATUS[0] falls, when
+rst_det_n rises. The first rising edge of clk_det after the rise can then
+already take a slice, as row 0.
 
 8.2 AHB reset
 -------------
@@ -360,18 +391,32 @@ rst_ahb_n is asserted asynchronously and released through a two-stage
 synchronizer. The AHB domain leaves reset on the second rising edge of
 clk_ahb after rst_ahb_n rises, and a transfer may be presented in the cycle
 after that edge. While the domain is in reset hreadyout is high, hresp is low
-and no transfer is taken. An AHB reset alone clears the slave and the bridge.
-The detector domain, its registers, the histograms and the readout go on
-unchanged. A detector-domain write that was crossing when the reset came is
-either done completely or not at all.
+and no transfer is taken. An AHB reset alone clears the slave and the AHB
+side of the bridge at once. The detector domain sees the reset from the
+second rising edge of clk_det after rst_ahb_n falls (the third when the fall
+comes too close to the first edge) until the fourth edge after rst_ahb_n
+rises (the fifth when the rise comes too close), and its side of the bridge
+is held clear over that interval. The detector domain, its registers, the
+histograms and the readout go on unchanged.
+
+A detector-domain write that was crossing when rst_ahb_n fell is done
+completely if the detector domain took it no later than the first edge on
+which it sees the reset, and not at all otherwise. A register write is taken
+on the clk_det edge that writes the register, and a trim write one edge after
+the register block issues it to the trim table.
+
+The detector domain does not need clk_ahb, and frames are counted and read
+out with it stopped.
 
 8.3 Both domains
 ----------------
 
-The bridge between the domains is held clear while either domain is in reset,
-so a reset of one domain never leaves a request half done. Each reset must be
-held low for at least 4 cycles of clk_ahb (90 ns). Both may be asserted and
-released in any order.
+Each side of the bridge is held clear while its own domain is in reset and
+while its domain sees the other domain's reset (sections 8.1 and 8.2), so a
+reset of one domain never leaves a request half done. Each reset must be held
+low for at least 4 cycles of clk_ahb (90 ns), and for at least 4 cycles of
+clk_det if that clock is the slower. Both may be asserted and released in any
+order.
 
 9. Shared resources
 ===================
@@ -383,8 +428,8 @@ following table.
 Requests                               Outcome
 =====================================  =====================================================
 trim port 0, event and AHB access      the event is served, the AHB access waits a cycle
-histogram ports, events and readout    cannot meet, because the readout starts after the
-                                       drain and late events are dropped (section 4.2)
+histogram ports, events and readout    cannot meet while the matrix scans as section 3.1
+                                       requires (section 4.2)
 histogram ports, events and sweep      cannot meet, because no row is counted during the
                                        sweep
 strobe mismatch at a boundary          edge event lost, never counted twice (section 3.3)

@@ -88,38 +88,73 @@ request and acknowledge bridge that is held stable for the whole handshake.
 ----------
 
 Each domain has one active-low reset pin, and each pin is synchronized into
-both domains. The four csc_reset_sync instances sit in csc_top_resets at the
-east end and are listed in the following table.
+both domains. The four csc_reset_sync instances, and the two csc_sync
+instances that carry each reset on to the other domain's half of the bridge,
+sit in csc_top_resets at the east end and are listed in the following table.
 
-====================  =========  =======  ======================================
-Instance              Pin        Clock    Output clears
-====================  =========  =======  ======================================
-u_detector_reset      rst_det_n  clk_det  the detector domain, partitions
-                                          included, and the detector half of
-                                          the bridge, through the stations
-u_ahb_reset_det       rst_ahb_n  clk_det  the detector half of the bridge
-u_ahb_reset           rst_ahb_n  clk_ahb  the AHB domain and the AHB half of
-                                          the bridge
-u_detector_reset_ahb  rst_det_n  clk_ahb  the AHB half of the bridge, and sets
-                                          STATUS[0]
-====================  =========  =======  ======================================
+====================  ==============  ====================  =======  ==============================
+Instance              Cell            Input                 Clock    Output clears
+====================  ==============  ====================  =======  ==============================
+u_detector_reset      csc_reset_sync  rst_det_n             clk_det  the detector domain,
+                                                                     partitions included, and the
+                                                                     detector half of the bridge,
+                                                                     through the stations
+u_ahb_reset_det       csc_reset_sync  rst_ahb_n             clk_det  nothing but u_ahb_state_det
+u_ahb_state_det       csc_sync        u_ahb_reset_det       clk_det  the detector half of the
+                                                                     bridge
+u_ahb_reset           csc_reset_sync  rst_ahb_n             clk_ahb  the AHB domain and the AHB
+                                                                     half of the bridge
+u_detector_reset_ahb  csc_reset_sync  rst_det_n             clk_ahb  nothing but
+                                                                     u_detector_state_ahb
+u_detector_state_ahb  csc_sync        u_detector_reset_ahb  clk_ahb  the AHB half of the bridge,
+                                                                     and sets STATUS[0]
+====================  ==============  ====================  =======  ==============================
 
-A synchronizer clears both of its stages asynchronously when its pin falls
+A csc_reset_sync clears both of its stages asynchronously when its pin falls
 and releases on the second rising edge of its receiving clock after the pin
-rises. test_mode passes the pin straight to the output, so that the tester
-drives the reset directly. The reset pins reach nothing but the
-synchronizers and the bypass, and the tester holds them steady in shift, so their paths from
-the pins are not timed. Recovery and removal are timed from each
-synchronizer's output.
+rises. The two csc_sync instances have no reset. Each takes the output of the
+csc_reset_sync before it as data, so it asserts and releases that reset two
+edges of the same clock later, always on an edge of that clock. test_mode
+bypasses all six, so that the tester drives the reset directly. The reset pins
+reach nothing but the csc_reset_sync instances and the bypass, and the tester
+holds them steady in shift, so their paths from the pins are not timed.
+Recovery and removal are timed from each synchronizer's output.
 
-Each half of the bridge is reset by the AND of its own domain's two
-synchronized resets. It is therefore cleared as soon as either pin falls and
-released only when both synchronizers of its clock have released. The bridge
-is held clear on both sides while either domain is in reset, and a reset of
-one domain never leaves a request half done. STATUS[0] is the inverted output
-of u_detector_reset_ahb. It is 1 from the assertion of rst_det_n until the
-second clk_ahb edge after the pin rises, and while it is 1 every access to a
-detector-domain register ends with ERROR.
+Each half of the bridge is reset by the AND of its own domain's synchronized
+reset and the output of the csc_sync that carries the other domain's reset
+into its clock. Its own domain's reset clears it at once. The other domain's
+reset clears and releases it on edges of its own clock, the clock on which
+every register of its domain that reads that reset as data samples it, so
+none of those registers sees it change between edges.
+
+A detector reset clears the detector half (request synchronizer,
+acknowledge, trim_busy and trim_go) at once, and the AHB half from the second
+clk_ahb edge after rst_det_n falls until the fourth edge after it rises (the
+third and fifth when the pin changes too close to the first edge). On the
+edge that asserts it, bridge_request and the acknowledge synchronizer clear,
+and a waiting access ends with a two-cycle ERROR unless its response was
+taken on that edge or before. The detector side's read data and error
+(bridge_read_data, bridge_error) have no reset and load only with a rising
+acknowledge (section 4.8), so a detector reset never changes them under an
+acknowledge that the AHB side is still taking, and such a read returns the
+value read before the reset. detector_in_reset of the AHB
+slave, which the access decode, the waiting access, STATUS[0] and the request
+read, is the inverted output of u_detector_state_ahb. STATUS[0] is therefore
+1 exactly while the detector reset holds the AHB half, and every access to a
+detector-domain register whose address phase is sampled in that time,
+including one sampled on the edge that clears STATUS[0], ends with ERROR.
+
+An AHB reset clears the AHB half at once, and the detector half from the
+second clk_det edge after rst_ahb_n falls until the fourth edge after it rises
+(the third and fifth when too close). A crossing write is therefore taken
+whole or dropped whole. A register write that the detector domain performs on
+the edge that asserts the reset or earlier is done, and so is a trim write
+whose trim_go was set before that edge. A trim_go set on that edge is cleared
+before the trim port or its station can take it. The trim ports, the west trim
+station and the registers that the write changes are reset by the detector
+reset alone, so a write that has been taken always finishes. The request
+payload keeps its value through the reset (section 4.8), also when the master
+holds its next transfer on the bus while hreadyout rises with the reset.
 
 The synchronized detector reset leaves the east end through one more
 release stage, csc_top_reset_station, of equal depth on every branch. One
@@ -140,15 +175,26 @@ test_mode port, because the top applies the bypass ahead of it.
 
 Each reset must be held low for at least 4 cycles of clk_ahb (88.9 ns, given
 as 90 ns in the Selenite-CSC interface specification, section 8.3). The
-structure above does not set this length. Every synchronizer, both bridge
-halves and every register with a reset are cleared asynchronously when the
-pin falls. The partition registers that are flushed rather than reset
-(section 3.3) get three clk_det edges with the reset still asserted from the
-release path alone, the first two edges after the pin rises and the
+csc_reset_sync instances, the bridge half of the pin's own domain and every
+register with a reset are cleared asynchronously when the pin falls. A
+csc_sync behind a csc_reset_sync takes the reset on at least one edge whatever
+its length, because the csc_reset_sync holds it asserted until the second edge
+of the same clock after the pin rises. The length is set by the other domain's
+half, which must be cleared while the domain whose pin fell is still in reset.
+Otherwise a released detector half could take a request that was waiting
+before the reset and answer it with OKAY, or a released AHB half could raise a
+request that the detector half is then cleared under. The AHB half is cleared
+on the third clk_ahb edge after rst_det_n falls at the latest (66.7 ns), and
+the detector half on the third clk_det edge after rst_ahb_n falls at the
+latest (33.3 ns). Both come before the end of an 88.9 ns reset, and the domain
+whose pin fell leaves reset only on the second or a later edge of its own
+clock after the rise. At other clock ratios the same argument needs 4 cycles
+of the slower clock. The partition registers that are flushed rather than
+reset (section 3.3) get three clk_det edges with the reset still asserted from
+the release path alone, the first two edges after the pin rises and the
 release edge. The figure of 4 clk_ahb cycles (8 clk_det cycles) is the length
-at which test=resets applies each reset alone, both together and in each
-cycle of a crossing write, and those runs pass. A shorter reset is not
-tested.
+at which test=resets applies each reset alone, both together and in each cycle
+of a crossing write, and those runs pass. A shorter reset is not tested.
 
 3. Strip partition
 ==================
@@ -214,8 +260,9 @@ window.
 Edge  Step
 ====  ============================================================
 0     input register takes the row, strobe, row index and shutter bit
-1     window register takes the boundary pixels from the neighbours,
-      applies the noise floor and stores the mismatch flags
+1     window shifts, the bottom row takes the incoming row and the
+      boundary pixels from the neighbours with the noise floor applied,
+      and the mismatch flags are stored
 2     corner sums and 3x3 compares registered
 3     winner flags and largest corner sum
 4     queue load
@@ -225,19 +272,44 @@ Edge  Step
 The corner sums and compares span 18 columns and fan out widely into winner
 select, which is why they are registered on edge 2 before the select.
 
-The input register, the window and the event register are clocked through
-csc_clock_gate cells, opened by the row strobe, the window shift and the
-queue pop. Each of these gates also opens while rst_det_n is asserted. The
-registers behind them are then cleared on clock edges as well as by their
-asynchronous reset, whatever state they start from, and the window rows,
-which have no reset of their own, are flushed to zero rows by the cleared
-bottom row.
+On a window shift the upper row (above) takes the centre row, and the centre
+row takes the bottom row (below). The bottom row then keeps tracking the input
+register. A flag, below_tracks_input, is set by a strobe shift and cleared by
+reset and by the tail shift. While it is set, the bottom row takes the same
+incoming row again on every clk_det edge until the next shift, floored with
+the noise_floor then at the port. A row therefore moves into the centre row
+floored with the value that the port held on the edge before that shift. The
+tail shift loads a zero row and clears the flag, so the bottom row stays zero
+until the next strobe.
+
+A NOISE_FLOOR write is done only while the shutter sent to the strips is low.
+The new value reaches strips 2 and 3 one clk_det edge after the register is
+written and strips 0 and 1 two edges after, while a shutter that rises at the
+earliest on the edge of the write reaches the strips' row capture three edges
+later. No configuration write is done from the capture of a row with the
+shutter high to the end of the drain that follows. Every row of a window
+whose centre row was captured with the shutter high is therefore floored with
+one value, the one in force when the window is evaluated, whenever the rows
+were captured.
+
+The input register, the window, the bottom row and the event register are
+clocked through csc_clock_gate cells. The input register's gate is opened by
+the row strobe, the window's (u_window_gate) by the window shift, the bottom
+row's (u_below_gate) by the window shift and by below_tracks_input, and the
+event register's by the queue pop. Each of these gates also opens while
+rst_det_n is asserted. The registers behind them that have a reset are then
+cleared on clock edges as well as by their asynchronous reset, whatever
+state they start from, and the centre and upper rows, which have no reset of
+their own, are flushed to zero rows by the cleared bottom row. The input
+pixels have no reset and take row_pixels on every edge of the reset instead,
+so the exchange pixel outputs are undefined until the first capture.
 
 3.4 Fewer columns per cycle
 ---------------------------
 
 With C columns per cycle below 16, a row is evaluated in ceil(16 / C) passes,
-which is two for every accepted value below 16. Pass k reaches the event
+which is two for every accepted value below 16. Pass k evaluates columns
+k x C to the lesser of (k + 1) x C - 1 and 15. Pass k reaches the event
 register k edges later than pass 0, and row 15 starts only after row 14's
 last pass, so its last pass comes two edges later than at 16 columns. Such a
 setting would have to take two edges out of the rebin pipeline (section
@@ -403,7 +475,10 @@ write on edge 13) and has no bypass, because it never meets itself. A word
 belongs to one pixel, a pixel is evaluated once in a scan of 16 rows, and
 strobes are at least 8 cycles apart, so two events of one word are at least
 128 cycles apart. The events, the readout and the sweep never use a histogram
-port in the same cycle, because nothing is counted while the flag is set.
+port in the same cycle while the matrix scans as the Selenite-CSC interface
+specification, section 3.1, requires, because the last events of a frame are
+written inside the drain and no row captured while the flag is set is
+counted.
 
 4.8 Configuration bus and bridge
 --------------------------------
@@ -416,6 +491,16 @@ through station E, which feeds strips 2 and 3 and rebin pipelines 2 and 3,
 and then station W, which feeds strips 0 and 1 and rebin pipelines 0 and 1.
 A write therefore takes effect everywhere within 2 cycles, inside the 4
 cycles that the Selenite-CSC interface specification, section 7.1, allows.
+
+The AHB side captures an access's address and direction on its accept and
+loads the request payload (bridge_address, bridge_write and
+bridge_write_data) on the edge that raises the request. The detector side
+loads the read data and error on the edge that raises the acknowledge. Both
+loads are gated by a register that holds the inverted request
+(request_free) or acknowledge (acknowledge_free) and that the bridge reset
+clears, so no enable can rise while a handshake is up, even on the edge where
+a reset clears it. No payload register has a reset, so a payload never
+changes under a request or acknowledge that the other domain may still take.
 
 A trim access goes to u_trim0 through one request station and to u_trim1
 directly. Its read data returns from the local register beside each trim
@@ -458,7 +543,8 @@ status          out   8.0     west_mismatch, east_mismatch,       leaves 3.1 ins
                               queue_overflow                      station
 reset           in    5.0     rst_det_n                           the top's station beside the pin, which leaves
                                                                   about 5.5 for the partition's own buffers
-scan in         in    4.0     scan_en, scan_in[1:0]               func, scan off
+scan enable     in    4.0     scan_en                             func, scan off
+scan in         in    5.0     scan_in[1:0]                        func, scan off
 scan out        out   5.0     scan_out[1:0]                       func, scan off
 ==============  ====  ======  ==================================  ==================================================
 
@@ -482,21 +568,23 @@ The top's port budgets are listed in the following table (against the mean
 clock arrival). The functional budgets of the row, shutter, readout and
 AHB-Lite ports are the specification's limits. The scan and test budgets,
 which the limits leave open, sit beside the readout pins and take the
-readout's budget.
+readout's budget in func. The port constraints are read in both modes, so the
+shift budgets are the functional ones, except that the scan and test pins get
+10.0 ns each way.
 
 =============  ====  ======  ======  ==============================  ======================  =====
 Group          Dir   func    shift   Ports                           Driver or load          Edge
 =============  ====  ======  ======  ==============================  ======================  =====
-row slices     in    6.1     4.4     row_pixels, row_strobe          sky130_fd_sc_hd__buf_4  north
+row slices     in    6.1     6.1     row_pixels, row_strobe          sky130_fd_sc_hd__buf_4  north
 shutter        in    4.4     4.4     shutter                         sky130_fd_sc_hd__buf_4  east
 readout in     in    4.4     4.4     rdo_ready                       sky130_fd_sc_hd__buf_4  east
 readout out    out   4.4     4.4     rdo_data, rdo_valid, rdo_last   10 fF                   east
-AHB-Lite in    in    10.0    4.4     hsel, haddr, htrans, hwrite,    sky130_fd_sc_hd__buf_4  east
+AHB-Lite in    in    10.0    10.0    hsel, haddr, htrans, hwrite,    sky130_fd_sc_hd__buf_4  east
                                      hsize, hwdata, hready
-AHB-Lite out   out   10.0    4.4     hrdata, hreadyout, hresp        10 fF                   east
-scan in        in    4.4     4.4     scan_en, scan_in[8:0]           sky130_fd_sc_hd__buf_4  east
-scan out       out   4.4     4.4     scan_out[8:0]                   10 fF                   east
-test           in    4.4     4.4     test_mode                       sky130_fd_sc_hd__buf_4  east
+AHB-Lite out   out   10.0    10.0    hrdata, hreadyout, hresp        10 fF                   east
+scan in        in    4.4     10.0    scan_en, scan_in[8:0]           sky130_fd_sc_hd__buf_4  east
+scan out       out   4.4     10.0    scan_out[8:0]                   10 fF                   east
+test           in    4.4     10.0    test_mode                       sky130_fd_sc_hd__buf_4  east
 =============  ====  ======  ======  ==============================  ======================  =====
 
 The clock and reset ports have a driver and no budget. The resets are
@@ -572,9 +660,9 @@ at 39.48 um (run 12).
 The partition is 1,100.28 um wide, so that two copies and a channel fit west
 of the keep-out. Its core is 1,089.28 um wide and is given as many rows of
 2.72 um as hold its synthesized cell area and tap cells at the 50% starting
-utilization, which is 58 rows (157.76 um). With a margin of two rows at the
-north and south edges, the partition is 168.64 um high (run 3). Its placed
-utilization is 55% (run 3).
+utilization, which is 57 rows (155.04 um). With a margin of two rows at the
+north and south edges, the partition is 165.92 um high (run 37), inside the
+outline of 1,100.28 x 168.64 um that the limits hold from the RTL freeze.
 
 The outline is set by the SRAM row, not by the partitions. The west SRAM
 group takes 3 x 683.1 + 2 x 60 + 2 x 60 = 2,289.3 um, and the keep-out starts
@@ -745,7 +833,8 @@ connection, and keeps its full cycle to resolve.
 
 Clock gates are sky130_fd_sc_hd__sdlclkp cells behind csc_clock_gate, with
 scan_en on the test enable. The partition's gates open for the row strobe,
-the window shift and the queue pop, and while reset is asserted (section
+the window shift, the bottom row's refresh (the window shift or
+below_tracks_input) and the queue pop, and while reset is asserted (section
 3.3). The rebin stages are gated by their valid bits.
 
 8.4 Spare cells
@@ -887,13 +976,14 @@ The plan differs from its first version as listed in the following table.
        reset rises.
      - Otherwise it can arrive while the block is still in reset and be
        lost, which shifts every later row index.
-   * - Each reset is synchronized into both domains by its own
-       csc_reset_sync, and each bridge half is reset by the AND of its
-       domain's two synchronized resets.
-     - The first plan passed each reset to the other domain as a level
-       through csc_sync, which cleared the bridge only once the copy was
-       synchronized. Both halves are now cleared as soon as either pin
-       falls.
+   * - Each reset reaches the other domain through its own csc_reset_sync
+       and then a csc_sync, and each bridge half is reset by the AND of its
+       own domain's synchronized reset and that csc_sync's output.
+     - The csc_reset_sync takes a reset of any length and holds it until
+       two edges after the pin rises, where a level passed through csc_sync
+       alone can be missed. The csc_sync then asserts it on an edge of the
+       half's own clock, because the registers of that half read it as
+       data.
    * - The dead-time slot is taken from u_strip3's east_strobe_out.
      - The row_strobe[3] pin lies north of u_strip3, and a net from it to
        the east end would have crossed the partition.
