@@ -51,8 +51,10 @@ foreach net [$block getNets] {
 
 # The first pass keeps its congestion map for the record. The final judgement
 # reads the map of the last, incremental pass, which the router writes only
-# where congestion is left.
-global_route -congestion_iterations 20 -allow_congestion \
+# where congestion is left. With 20 rip-up iterations two gcells at the top
+# of the east end slot stayed one vertical track over (run 37), and antenna
+# repair then left no global route to estimate from (EST-0005); 50 clear them.
+global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file build/csc_top/reports/route_congestion_first.rpt -verbose
 
 proc overflow_count {file_name} {
