@@ -33,6 +33,105 @@ foreach lib [[ord::get_db] getLibs] {
 puts "Macro input pins given a gate area: $antenna_pins"
 
 # ----------------------------------------------------------------------------
+# Detoured buffer chains
+# ----------------------------------------------------------------------------
+# Global placement can leave a repair buffer far off its net. In run 37
+# place7481 stood at x 3,297 um on a bit of u_trim0's read data whose driver
+# and register both lie west of x 1,500 um, so its chain of six buffers ran
+# 4.2 mm for a span of 0.6 mm and missed setup by 0.692 ns at global route.
+# A chain of single-load buffers whose hops add up to more than twice the
+# span from its driver to its loads, plus 500 um, is removed, and the repair
+# at global route buffers the net again along its own route.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc chain_buffer {inst} {
+    if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} { return 0 }
+    if {[$inst isDoNotTouch]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { return 0 }
+    }
+    return 1
+}
+
+proc buffer_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+set detoured {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![chain_buffer $inst]} continue
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    set driver [net_driver $input_net]
+    if {$driver eq ""} continue
+
+    # A chain starts where the driver is no single-load buffer
+    set driver_inst [$driver getInst]
+    if {[chain_buffer $driver_inst] && [llength [net_loads [[buffer_output $driver_inst] getNet]]] == 1} continue
+
+    set chain {}
+    set hops 0
+    set point [pin_point $driver]
+    set current $inst
+    while 1 {
+        lappend chain $current
+        set here [pin_point [buffer_output $current]]
+        set hops [expr {$hops + [distance $point $here]}]
+        set point $here
+        set loads [net_loads [[buffer_output $current] getNet]]
+        if {[llength $loads] != 1 || ![chain_buffer [[lindex $loads 0] getInst]]} break
+        set current [[lindex $loads 0] getInst]
+    }
+    set far  0
+    set last 0
+    foreach load $loads {
+        set far  [expr {max($far, [distance [pin_point $driver] [pin_point $load]])}]
+        set last [expr {max($last, [distance $point [pin_point $load]])}]
+    }
+    set hops [expr {$hops + $last}]
+    if {$hops > 2 * $far + 500 * $dbu} {
+        puts [format "Detoured chain from %s/%s: %d buffers, %.0f um of hops for a span of %.0f um" \
+            [$driver_inst getName] [[$driver getMTerm] getName] [llength $chain] \
+            [expr {$hops / double($dbu)}] [expr {$far / double($dbu)}]]
+        foreach buffer $chain { lappend detoured [$buffer getName] }
+    }
+}
+if {[llength $detoured]} {
+    remove_buffers {*}$detoured
+}
+puts "Detoured chains: [llength $detoured] buffers removed"
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 source flow/csc_top/layers.tcl
