@@ -76,10 +76,11 @@ proc net_driver {net} {
     return ""
 }
 
+# Scan pins are not signal pins to odb, so a load is any pin but the driver
 proc net_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {![$iterm isOutputSignal] && [$iterm getSigType] ni {POWER GROUND}} { lappend loads $iterm }
     }
     return $loads
 }
@@ -90,7 +91,7 @@ foreach inst [$block getInsts] {
     if {![chain_buffer $inst]} continue
     set input_net ""
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+        if {![$iterm isOutputSignal] && [$iterm getSigType] ni {POWER GROUND}} { set input_net [$iterm getNet] }
     }
     set driver [net_driver $input_net]
     if {$driver eq ""} continue
@@ -119,7 +120,7 @@ foreach inst [$block getInsts] {
         set last [expr {max($last, [distance $point [pin_point $load]])}]
     }
     set hops [expr {$hops + $last}]
-    if {$hops > 2 * $far + 500 * $dbu} {
+    if {[llength $loads] && $hops > 2 * $far + 500 * $dbu} {
         puts [format "Detoured chain from %s/%s: %d buffers, %.0f um of hops for a span of %.0f um" \
             [$driver_inst getName] [[$driver getMTerm] getName] [llength $chain] \
             [expr {$hops / double($dbu)}] [expr {$far / double($dbu)}]]
