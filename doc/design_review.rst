@@ -15,7 +15,8 @@ reason for none, and the testbench run or flow run that covers it. A row
 stays open until its test or run has passed.
 
 Every status is that of run 35, make signoff from a clean checkout for
-release 1.2, unless a row names another run. Its sign-off ran the bench's
+release 1.2, unless a row names another run. The rows from SR-30 on are
+from run 37, make signoff of the head. Its sign-off ran the bench's
 twelve runs on the RTL and on both levels' netlists, and passed at both
 levels.
 
@@ -478,6 +479,71 @@ levels.
      - sign-off's slack at the top
      - pass (run 35: no register moved, hold +0.051 ns at sign-off); the
        repair's view of a moved register stays open
+   * - SR-30
+     - A NOISE_FLOOR write while the matrix pauses with the shutter low
+       leaves the first counted window with rows floored by the old value:
+       from 60 to 0 over rows of 50 and 40, every strip counted 8 events in
+       row 7 (pixels 112 to 126), where the 50s of row 6 should have beaten
+       them.
+     - serious
+     - The bottom row is floored again on every edge while the input
+       register still holds its row, so it enters the centre row with the
+       floor in force at the shift (plan, section 3.3).
+     - test=binning: both directions and a write racing the shutter rise
+     - pass (fails on commit 9cc254b; passes on the RTL and both
+       netlists in run 37's sign-off)
+   * - SR-31
+     - rst_det_n falling inside a clk_ahb edge's setup window splits the
+       AHB slave's waiting access: waiting and hresp low with hreadyout
+       low, which no branch leaves before an AHB reset, or a second
+       one-cycle ERROR on the next transfer.
+     - serious
+     - Each bridge half takes the other domain's reset through a
+       csc_sync of its own clock (u_detector_state_ahb,
+       u_ahb_state_det), and the read data and error lose their reset
+       (plan, sections 2.2 and 4.8).
+     - make check-bridge (tb/csc_bridge_tb.sv, a split sampling model of
+       every register); test=resets_alone and test=resets_minimum
+     - pass (fails on commit 9cc254b; passes at commit e1d3a07, seeds
+       1 to 3)
+   * - SR-32
+     - rst_ahb_n falling inside a clk_det edge's setup window cuts
+       register_write or trim_go between registers, so THRESHOLD2,
+       NOISE_FLOOR or an ERRORS clear can be half written and a trim
+       port's enable taken from a changing input.
+     - serious
+     - As SR-31, with the detector half cleared on a clk_det edge.
+     - make check-bridge
+     - pass (as SR-31)
+   * - SR-33
+     - With the other domain's reset seen two edges late (SR-31 and
+       SR-32), an AHB reset raised hreadyout at once, the slave accepted
+       the transfer that the master held on the bus, and the detector side
+       took the old request with the new address: a THRESHOLD2 read became
+       a write of THRESHOLD1 (unit bench, commit 4962780).
+     - serious
+     - The address phase is captured on its accept and copied to the
+       payload on the edge that raises the request, and both directions'
+       payload loads are gated by registered free flags that a reset clears
+       (plan, section 4.8). The flags guard the load enables against
+       opposite-going inputs at a reset's assertion, which no zero-delay
+       test can show.
+     - make check-bridge; test=resets_minimum with the next transfer held
+     - pass (check-bridge fails on commit 4962780 and passes at
+       e1d3a07; the bench case passes on both, since its master drives
+       IDLE in reset as AHB-Lite requires); the free flags are not shown
+       by any test
+   * - SR-34
+     - The flat check judged setup only at ss_100C_1v60 and hold only at
+       ff_n40C_1v95, so hold at the slow corner and setup at the fast one
+       were never judged across the partition boundary.
+     - moderate
+     - Each flat session judges both checks, through every partition's
+       pins and every long bus.
+     - check-flat; check-flat-hold-broken fails hold at both corners
+     - the check passes its broken input; on run 37 it judged both
+       checks at both corners and missed hold by 0.010 ns at ff and a
+       port register by 0.043 ns past its bar (signoff/pending)
    * - EC-1
      - A new bench run for counter saturation makes thirteen runs where the
        bench allows twelve under 40 s together, and filling a counter with

@@ -609,10 +609,10 @@ The bands are given in the following table, from north to south.
 Band     Height       West of the keep-out                   East of the keep-out
 =======  ===========  =====================================  ======================================
 row      17.44 um     one input buffer per row port          one input buffer per row port
-north    168.64 um    u_strip0, channel, u_strip1            u_strip2, channel, u_strip3, then the
+north    165.92 um    u_strip0, channel, u_strip1            u_strip2, channel, u_strip3, then the
                                                              AHB-Lite slave, registers and readout
                                                              end
-middle   451.00 um    rebin 0 and 1, stations                rebin 2 and 3, stations, east-end logic
+middle   453.72 um    rebin 0 and 1, stations                rebin 2 and 3, stations, east-end logic
 south    416.54 um    end slot, u_hist0, gap, u_trim0, gap,  end slot, u_hist2, gap, u_trim1, gap,
                       u_hist1, end slot                      u_hist3, end slot
 bottom   46.38 um     port 0 wiring, trim bus                port 0 wiring
@@ -629,10 +629,10 @@ edge).
 ========  ==========  ===========  ============================
 Instance  x (um)      y (um)       Size (um)
 ========  ==========  ===========  ============================
-u_strip0  20.24       913.92       1,100.28 x 168.64
-u_strip1  1,160.08    913.92       1,100.28 x 168.64
-u_strip2  3,020.36    913.92       1,100.28 x 168.64
-u_strip3  4,160.20    913.92       1,100.28 x 168.64
+u_strip0  20.24       916.64       1,100.28 x 165.92
+u_strip1  1,160.08    916.64       1,100.28 x 165.92
+u_strip2  3,020.36    916.64       1,100.28 x 165.92
+u_strip3  4,160.20    916.64       1,100.28 x 165.92
 u_hist0   60.26       46.38        683.1 x 416.54
 u_trim0   803.62      46.38        683.1 x 416.54
 u_hist1   1,546.98    46.38        683.1 x 416.54

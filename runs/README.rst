@@ -96,6 +96,11 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 36     0a4d039   csc_strip  final         +0.273    0.000   +0.030    0            0        100,060 / 1100.28 x 168.64
 36     0a4d039   csc_top    global route  +0.221    0.000   n/a       0            not run  spares, new top placement
 36     0a4d039   csc_top    final (ECO)   +0.124    0.000   -0.043    0            0        200,690 / 6600 x 1100
+37     c28a4ce   csc_strip  final         +0.224    0.000   +0.056    0            0        100,409 / 1100.28 x 165.92
+37a    040e909   csc_top    global route  not read  n/a     n/a       13           not run  stopped by EST-0005
+37b    bccc277   csc_top    global route  -0.692    -0.692  -0.251    0            not run  stopped by the stage's gate
+37c    c28a4ce   csc_top    global route  +0.026    0.000   -0.298    0            not run  detoured chains removed
+37c    c28a4ce   csc_top    final (ECO)   +0.246    0.000   +0.012    0            0        195,016 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -190,7 +195,11 @@ released from it (release 1.2). Run 36 built both levels from the tree stage on 
 the spare cell groups, in a clone on a copy of run 32's build; the
 partition's row and the top's final row are sign-off's, whose slack and
 electrical groups failed at the top, and its global route row is the
-flow's estimate.
+flow's estimate. Run 37 is make signoff of the head with the three port
+mends, from an empty build folder: the partition ran once, and the top's
+route stage stopped twice (37a, 37b) and was built again from that stage
+within the run; its global route rows are the flow's estimates, and its
+final row and the partition's are sign-off's.
 
 2. Records
 ==========
@@ -244,14 +253,17 @@ flow's estimate.
   the clock insertion at three corners.
 - run36_spares.rst: spare cell groups at both levels, a trial build with
   the partition's sign-off passed and the top's hold and slew misses.
+- run37_port_faults.rst: the noise floor, reset and payload mends with
+  their tests before and after, the flat check at both corners, the route
+  stage's two stops, and make signoff of the head with its misses.
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
-  top of runs 34 and 35 (one database), routed; csc_top_routed_run36.png:
+  top of run 37, routed; csc_top_routed_run36.png:
   the top of run 36, with the spare groups, routed (make picture-routed
   PICTURE_ROUTED=runs/csc_top_routed_run36.png on run 36's build);
   csc_strip_placed.png and
   csc_strip_routed.png: the partition of run 13. All four are written by
   make pictures and make picture-routed.
-- signoff.csv: the figures of both levels' sign-off runs on run 35's
+- signoff.csv: the figures of both levels' sign-off runs on run 37's
   databases, written by signoff run --record.
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.
