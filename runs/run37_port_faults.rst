@@ -98,11 +98,13 @@ register list against the flip-flops that yosys reads from the tree.
 3. Run 37
 =========
 
-Run 37 is make signoff of the head in the working build, with an empty
-build folder at the start: the partition from synthesis on 8 threads, then
-the partition's sign-off beside the top on 4 threads each. The partition's
-stages ran once (1 h 24 min). The top's route stage stopped twice, and the
-top was built again from that stage each time after a fix in the stage.
+Run 37 was built in the working build, which was empty at the start. The
+partition's stages ran once, by make strip-final strip-abstract on 8
+threads from synthesis (1 h 24 min), with the content that the later
+commits hold, and make signoff then found them up to date and built the
+top on 4 threads beside the partition's sign-off. The top's route stage
+stopped twice, and make signoff was started again from that stage each
+time after a fix in the stage.
 
 The first stop came from the first global route pass, which left two
 gcells at the top of the end slot between the keep-out and u_hist2 one
@@ -151,9 +153,12 @@ with the mend; signoff run --record then wrote the new figures and passed::
     SIGNOFF PASS csc_strip: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 The top's sign-off ran twice on the same final database, in make signoff
-and with --record, and both failed on two groups. Its slack group failed
-only because a pending row of run 36 had nothing left to fail (hold
-+0.012 ns, where run 36 missed by 0.043 ns at row_strobe[3])::
+and with --record. Both failed on the clocks and electrical groups. Their
+slack group failed only because a pending row of run 36 had nothing left
+to fail (hold +0.012 ns, where run 36 missed by 0.043 ns at
+row_strobe[3]), and the --record run's record group for the same reason.
+The make signoff run also failed levels, since it read the partition's
+report while the partition's sign-off was being run again::
 
     fail port_skew/func/ss_100C_1v60/clk_det: 1.4363 ns (at most 0.5), u_trim_port1/read_data[0]$_DFF_P_/CLK at 8.427, mean 6.99; 1 of 100 port registers over
     fail slew/func/ss_100C_1v60: 7 pins over; worst clkbuf_0_clk_ahb/A 2.111 ns (at most 1.5), delaybuf_0_/A 2.098 ns (at most 1.5)
