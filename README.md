@@ -84,8 +84,9 @@ port faults of the design review's rows SR-30 to SR-33 are mended, each
 with a test that fails on the RTL before its mend (run 37's record,
 section 2), and the flat check judges setup and hold at both corners
 (SR-34). In run 37 the partition is signed off, and the top's slack,
-record, equiv, crossings, DRC, LVS, bench, gatesim and mutants pass, as do
-the scan shift, four-state, spare cell and bus table checks.
+equiv, crossings, DRC, LVS, bench, gatesim and mutants pass and its record
+is written, as do the scan shift, four-state, spare cell, targets and bus
+table checks.
 
 Open: in release 1.2, no sign-off item and no project check. At the head
 of main, run 37 leaves the rows of signoff/pending: the top's port skew of
@@ -94,10 +95,9 @@ that the tree stage delayed about 1.4 ns too much), the top's clk_ahb port
 net (489.3 fF and 2.111 ns of slew at its root buffer, which the tree put
 2.4 mm from the port), the flat check (hold -0.010 ns into u_strip1's
 queue from its reset station at the fast corner, and a port register
-0.343 ns from the mean clock), the hand-off check (the partition's views
-at noise_floor[0] and west_pixel_in[0] up to 0.111 ns from the routed
-timing, against 0.025 ns). The
-window's refreshed bottom row raises the partition's power from 1.82 to
+0.343 ns from the mean clock) and the hand-off check (the partition's
+views at noise_floor[0] and west_pixel_in[0] up to 0.111 ns from the
+routed timing, against 0.025 ns). The window's refreshed bottom row raises the partition's power from 1.82 to
 2.99 mW, and the top's from 95.99 to 100.55 mW; refreshing it only when
 NOISE_FLOOR changes would save most of that, and was not done. The free
 flags of the bridge's payload loads guard against opposite-going inputs at
