@@ -260,8 +260,8 @@ final row and the partition's are sign-off's.
   top of run 37, routed; csc_top_routed_run36.png:
   the top of run 36, with the spare groups, routed (make picture-routed
   PICTURE_ROUTED=runs/csc_top_routed_run36.png on run 36's build);
-  csc_strip_placed.png and
-  csc_strip_routed.png: the partition of run 13. All four are written by
+  csc_strip_placed.png: the partition of run 13, placed;
+  csc_strip_routed.png: the partition of run 37, routed. All four are written by
   make pictures and make picture-routed.
 - signoff.csv: the figures of both levels' sign-off runs on run 37's
   databases, written by signoff run --record.

@@ -222,7 +222,19 @@ flat setup, ss / hold, ff (ns)                   +0.131 /      +0.246 /
                                                  +0.051        -0.010
 ===============================================  ============  ============
 
-5. Not run
+5. Left as it is
+================
+
+The place stage removes the buffers that its own moves leave behind only
+for the reset stations, by a loop of its own. The route stage's detour
+removal is the general mechanism and found the trim read registers'
+buffers that the place stage's move of those registers had left; it
+belongs after every move in the place stage, in place of the special
+case. That was not changed, since it changes the layout that run 37
+signed, and is open. In route.tcl the driver of a net and the output of a
+buffer are found by two loops of the same shape, which was left.
+
+6. Not run
 ==========
 
 Run 37 was make signoff in the working build, not from a clean checkout,

@@ -107,9 +107,14 @@ check: the ECO stage repairs hold before a register that it moved to an
 earlier leaf has its clock wire routed (design review, SR-29). The router's
 worker stopped once on a reset pin of u_west_trim_station that its own pin
 access had served (DRT-1231, run 28), a fault inside the router; the ECO
-stage's route probe clears such a net's wire before its route. The figures
-of the README and the bus table come from run 37 unless a row names
-another run; those of the integration notes come from run 35.
+stage's route probe clears such a net's wire before its route. The place stage removes placement buffers left behind by its own moves
+only for the reset stations; the route stage's general detour removal
+(run 37) covers the trim read registers and should replace that special
+case in the place stage, which was not done, since it changes the layout
+that run 37 signed. The figures of the README and the bus table come from
+run 37, whose design and flow are commit c28a4ce and whose record is
+commit af03c9b, unless a row names another run; those of the integration
+notes come from run 35 (commit e765ef0).
 
 ## Tools
 
