@@ -253,11 +253,14 @@ IDLE and BUSY transfers get a zero-wait OKAY.
 Registers of the AHB domain answer with no wait state. An access to a
 detector-domain register crosses to clk_det and back, and hreadyout is low
 until it has been done. A register access takes 5 wait states and a trim
-access 7 (8 for strips 0 and 1 when the acknowledge meets a clk_ahb edge), at
-any time for status registers and with acquisition idle for configuration.
-An access whose address phase is sampled on the edge that ends another
-detector-domain access takes 2 more, and one sampled a cycle later 1 more.
-These figures are for 90 and 45 MHz. The two clocks may run at any ratio.
+access 7, at any time for status registers and with acquisition idle for
+configuration. An access whose address phase is sampled on the edge that ends
+an earlier access that crossed to clk_det takes 2 more if that access ended
+with OKAY and 1 more if it ended with ERROR. One sampled a cycle later takes 1
+more after OKAY and none after ERROR. Where the edges of the two clocks meet
+as a request or an acknowledge crosses, an access can take one wait state
+more or fewer. These figures are for 90 and 45 MHz. The two clocks may run at
+any ratio.
 Configuration (NOISE_FLOOR, THRESHOLD0 to 3 and the
 trim table) may be read or written only while acquisition is idle, which means
 that the shutter sent to the strips is low and no drain is running. The
@@ -275,8 +278,8 @@ trim read has priority, and a trim access from the bus waits for the next
 cycle without an event on that port. A configuration change takes effect at
 every strip and rebin pipeline within 4 cycles of the access's end, well
 before a row can be counted with it. A change of NOISE_FLOOR applies to every
-window evaluated after it takes effect, including its rows captured before
-the change.
+window whose centre row is captured with the shutter high after it takes
+effect, including its rows captured before the change.
 
 7.2 Register map
 ----------------

@@ -22,10 +22,10 @@ module csc_bridge_tb;
 
     localparam int  RESET_MIN_AHB  = 4;
 
-    // A register access takes 5 wait states and a trim access 7, or 8 for
-    // strips 0 and 1, and one sampled on the edge that ends another
-    // detector-domain access 2 more. The set-up writes are checked against
-    // the plain figures. A reset can cut an access at the end of its wait,
+    // A register access takes 5 wait states and a trim access 7, one more
+    // where the edges of the two clocks meet, and one sampled on the edge
+    // that ends an earlier crossed access 2 more. The set-up writes are
+    // checked against the plain figures, the trims with that one more. A reset can cut an access at the end of its wait,
     // the AHB domain sees it within 3 edges of the fall, and the ERROR's
     // first cycle adds one, so hreadyout is low for at most 8 + 4 cycles.
     localparam int  REGISTER_WAITS = 5;
