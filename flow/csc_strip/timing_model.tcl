@@ -12,10 +12,75 @@ source flow/csc_strip/corners.tcl
 # ideal clocks and estimated parasitics.
 set routed [expr {[file tail $::env(STRIP_ABSTRACT_ODB)] ne "placed.odb"}]
 
-# The SDC then leaves out the clock's driving cell
+set corner [lindex $corners 0]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# Each corner takes the kit's OpenRCX rules of its own RC corner: maximum
+# for slow, nominal for typical and minimum for fast.
+if {$routed} {
+    set rc_side [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_side.calibre
+    write_spef build/csc_strip/csc_strip_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Input slews
+# ----------------------------------------------------------------------------
+# write_timing_model counts an input driver's delay into the arcs of its
+# port, and the top adds its own driver's delay on the view's pin capacitance
+# a second time (0.111 ns at noise_floor[0], run 37). The view is therefore
+# written without drivers, and each input keeps the slew that the SDC's
+# driver gives on the routed net. OpenSTA keeps a driver once it is set, so
+# a separate sta session with the whole SDC measures those slews.
+set input_slews {}
+if {$routed} {
+    set work build/csc_strip/view_$corner
+    file mkdir $work
+    write_verilog $work/csc_strip.v
+    set probe [open $work/input_slews.tcl w]
+    puts $probe "read_liberty $kit_lib/sky130_fd_sc_hd__$corner.lib"
+    puts $probe "read_verilog $work/csc_strip.v"
+    puts $probe "link_design csc_strip"
+    puts $probe "read_spef build/csc_strip/csc_strip_$corner.spef"
+    puts $probe "read_sdc constraints/csc_strip/func.sdc"
+    puts $probe {foreach port [all_inputs -no_clocks] {
+    set slews {}
+    foreach field {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        lappend slews [get_property $port $field]
+    }
+    puts "SLEW [get_full_name $port] $slews"
+}}
+    close $probe
+    exec sta -no_init -exit $work/input_slews.tcl >$work/input_slews.log 2>@1
+    set log [open $work/input_slews.log]
+    foreach line [split [read $log] \n] {
+        if {[regexp {^SLEW (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> port max_rise max_fall min_rise min_fall]} {
+            dict set input_slews $port [list $max_rise $max_fall $min_rise $min_fall]
+        } elseif {[regexp {^(Error|ERROR)} $line]} {
+            error "timing model: input slew session failed: $line"
+        }
+    }
+    close $log
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The SDC is read with its drivers left out
 set ::strip_timing_view 1
 set ::clock_tree_built $routed
+foreach name {::set_driving_cell ::sta::set_driving_cell} {
+    rename $name ${name}_kept
+    proc $name {args} {}
+}
 read_sdc constraints/csc_strip/func.sdc
+foreach name {::set_driving_cell ::sta::set_driving_cell} {
+    rename $name {}
+    rename ${name}_kept $name
+}
 if {$routed} {
     set_propagated_clock [all_clocks]
 }
@@ -26,17 +91,20 @@ if {$routed} {
 unset_case_analysis [get_ports scan_en]
 unset_timing_derate
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-# Each corner takes the kit's OpenRCX rules of its own RC corner: maximum
-# for slow, nominal for typical and minimum for fast.
-set corner [lindex $corners 0]
+# A placed database has no routed nets, so the view that CI writes from it
+# keeps ideal input slews.
 if {$routed} {
-    set rc_side [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_side.calibre
-    write_spef build/csc_strip/csc_strip_$corner.spef
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {![dict exists $input_slews $name]} {
+            error "timing model: no slew measured at input $name"
+        }
+        lassign [dict get $input_slews $name] max_rise max_fall min_rise min_fall
+        set_input_transition -max -rise $max_rise $port
+        set_input_transition -max -fall $max_fall $port
+        set_input_transition -min -rise $min_rise $port
+        set_input_transition -min -fall $min_fall $port
+    }
     read_spef build/csc_strip/csc_strip_$corner.spef
 } else {
     estimate_parasitics -placement

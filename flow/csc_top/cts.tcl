@@ -373,7 +373,22 @@ proc gated_nets {net} {
     return $found
 }
 
-set ahb_net [[$block findBTerm clk_ahb] getNet]
+# The clk_ahb registers stand about 2.3 mm west of their pin, and the tree
+# builder put its root buffer among them, so the pin drove that wire alone:
+# 489 fF on the port net and 2.1 ns of slew at the root buffer (run 37). A
+# clkbuf_16 beside the pin drives the wire instead, and the tree hangs on
+# its output.
+set ahb_port [$block findBTerm clk_ahb]
+set ahb_pin_box [[lindex [$ahb_port getBPins] 0] getBBox]
+set ahb_pin_y [expr {([$ahb_pin_box yMin] + [$ahb_pin_box yMax]) / 2.0 / $dbu}]
+set ahb_port_net [$ahb_port getNet]
+set ahb_root [new_buffer sky130_fd_sc_hd__clkbuf_16 clk_ahb_port [expr {$die_x1 - 20}] $ahb_pin_y]
+set ahb_net [output_net $ahb_root clk_ahb_port]
+foreach iterm [$ahb_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $ahb_net
+}
+[$ahb_root findITerm A] connect $ahb_port_net
 set tree_nets {}
 foreach net [concat $tap_nets [list $ahb_net]] {
     lappend tree_nets [$net getName] {*}[lmap gated [gated_nets $net] {$gated getName}]
@@ -717,7 +732,8 @@ puts [format "clk_ahb leaves: %d, target %.3f ns at ss_100C_1v60, delay cells %d
 # ----------------------------------------------------------------------------
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_det_(trunk|local)_} [$inst getName]] || [string match clk_det_u_strip* [$inst getName]]} {
+    if {[regexp {^clk_det_(trunk|local)_} [$inst getName]] || [string match clk_det_u_strip* [$inst getName]] ||
+        [$inst getName] eq "clk_ahb_port_buffer"} {
         $inst setPlacementStatus FIRM
     }
 }

@@ -214,6 +214,88 @@ set leaf_pins [lmap pin [all_registers -clock clk_det -clock_pins] {
     if {[string match u_strip* $name]} continue
     set name
 }]
+# A whole group can be late. In run 37 the router took the clock of
+# u_trim_port1's read gate, which stands in the gap east of u_trim1, round
+# u_hist3 through the bottom channel, and its 32 read registers were clocked
+# 1.4 ns after the mean behind the four delay cells that the tree stage had
+# put ahead of the gate on placement estimates. A gate whose registers are
+# later than their bound first loses delay cells from ahead of its clock
+# pin, one a pass, choosing the cell that brings its latest register
+# nearest the mean without taking any of them past its early bound. The
+# routed steps at the slow corner were 0.76 ns for a clkdlybuf4s50 and
+# 0.24 ns for a clkbuf_2 in run 37.
+set delay_steps {sky130_fd_sc_hd__clkdlybuf4s50_1 0.76 sky130_fd_sc_hd__clkbuf_2 0.24}
+
+proc gate_delay_cells {gate} {
+    set found {}
+    set net [[[$::tap_block findInst $gate] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match *_delay_* [$inst getName]] || ![dict exists $::delay_steps [[$inst getMaster] getName]]} break
+        lappend found $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $found
+}
+
+set gates_trimmed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    # Latest and earliest offset of each gate's checked registers, against
+    # the tightest bounds among their sets
+    set gate_spread {}
+    foreach {label pins reference early_bound late_bound} $register_sets {
+        dict for {pin offset} [register_offsets $pins $reference ss_100C_1v60] {
+            if {[string match u_strip* $pin]} continue
+            set root [clock_root [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+            if {$root eq "root"} continue
+            set late [expr {$offset - $late_bound}]
+            set early [expr {$offset + $early_bound}]
+            if {[dict exists $gate_spread $root]} {
+                lassign [dict get $gate_spread $root] latest earliest late_most
+                set late_most [expr {max($late_most, $late)}]
+                set latest    [expr {max($latest, $offset)}]
+                set earliest  [expr {min($earliest, $early)}]
+            } else {
+                lassign [list $offset $early $late] latest earliest late_most
+            }
+            dict set gate_spread $root [list $latest $earliest $late_most]
+        }
+    }
+    set changed 0
+    dict for {gate spread} $gate_spread {
+        lassign $spread latest earliest late_most
+        if {$late_most <= 0} continue
+        set best ""
+        set best_latest $latest
+        foreach inst [gate_delay_cells $gate] {
+            set step [dict get $delay_steps [[$inst getMaster] getName]]
+            if {$earliest - $step < 0 || abs($latest - $step) >= abs($best_latest)} continue
+            set best $inst
+            set best_latest [expr {$latest - $step}]
+        }
+        if {$best eq ""} {
+            puts $tap_report [format "gate %s: latest register %+.3f ns, no delay cell to take out" $gate $latest]
+            continue
+        }
+        # remove_buffers globs its argument and strips every buffer when
+        # nothing matches, so the cell is found exactly and passed on.
+        set name [$best getName]
+        set cell [get_cells -quiet [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]]
+        if {[llength $cell] != 1 || [get_full_name $cell] ne $name} {
+            error "eco taps: delay cell $name not found exactly"
+        }
+        rsz::remove_buffers_cmd $cell
+        puts $tap_report [format "gate %s: latest register %+.3f ns, removed %s (about %+.3f ns)" $gate $latest $name $best_latest]
+        incr changed
+        incr gates_trimmed
+    }
+    if {!$changed} break
+    sta::worst_slack_cmd max
+}
+puts $tap_report "delay cells removed ahead of clock gates: $gates_trimmed"
+
 set late_reach 250
 set late_moved 0
 foreach {label pins reference early_bound late_bound} $register_sets {
