@@ -376,19 +376,35 @@ proc gated_nets {net} {
 # The clk_ahb registers stand about 2.3 mm west of their pin, and the tree
 # builder put its root buffer among them, so the pin drove that wire alone:
 # 489 fF on the port net and 2.1 ns of slew at the root buffer (run 37). A
-# clkbuf_16 beside the pin drives the wire instead, and the tree hangs on
-# its output.
+# clkbuf_16 beside the pin drives the wire to a root buffer at the
+# registers' centroid, and the tree hangs on the root's net. The tree
+# builder moves the driver of each net that it builds to the root of its
+# tree, so a port buffer that drove the tree's net itself ended 2.3 mm from
+# the pin with its port net at 417 fF (run 38). The port buffer's net is
+# therefore not given to it.
 set ahb_port [$block findBTerm clk_ahb]
 set ahb_pin_box [[lindex [$ahb_port getBPins] 0] getBBox]
 set ahb_pin_y [expr {([$ahb_pin_box yMin] + [$ahb_pin_box yMax]) / 2.0 / $dbu}]
 set ahb_port_net [$ahb_port getNet]
-set ahb_root [new_buffer sky130_fd_sc_hd__clkbuf_16 clk_ahb_port [expr {$die_x1 - 20}] $ahb_pin_y]
-set ahb_net [output_net $ahb_root clk_ahb_port]
-foreach iterm [$ahb_port_net getITerms] {
+set ahb_sinks [$ahb_port_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ahb_sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+}
+set ahb_port_buffer [new_buffer sky130_fd_sc_hd__clkbuf_16 clk_ahb_port [expr {$die_x1 - 20}] $ahb_pin_y]
+set ahb_wire [output_net $ahb_port_buffer clk_ahb_port]
+set ahb_root [new_buffer sky130_fd_sc_hd__clkbuf_16 clk_ahb_root \
+    [expr {$sum_x / [llength $ahb_sinks]}] [expr {$sum_y / [llength $ahb_sinks]}]]
+set ahb_net [output_net $ahb_root clk_ahb_root]
+foreach iterm $ahb_sinks {
     $iterm disconnect
     $iterm connect $ahb_net
 }
-[$ahb_root findITerm A] connect $ahb_port_net
+[$ahb_root findITerm A] connect $ahb_wire
+[$ahb_port_buffer findITerm A] connect $ahb_port_net
 set tree_nets {}
 foreach net [concat $tap_nets [list $ahb_net]] {
     lappend tree_nets [$net getName] {*}[lmap gated [gated_nets $net] {$gated getName}]

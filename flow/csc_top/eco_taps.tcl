@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_taps.tcl
-# Partition clock taps set from routed arrivals
+# Top ECO edits on clock taps, gates and SRAM outputs
 # ============================================================================
 
 # The tree stage balances the taps on placement estimates. Those read the
@@ -279,11 +279,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
             puts $tap_report [format "gate %s: latest register %+.3f ns, no delay cell to take out" $gate $latest]
             continue
         }
-        # remove_buffers globs its argument and strips every buffer when
-        # nothing matches, so the cell is found exactly and passed on.
+        # remove_buffers strips every buffer when its argument matches
+        # nothing, so the cell is looked up first and passed on as found.
         set name [$best getName]
-        set cell [get_cells -quiet [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]]
-        if {[llength $cell] != 1 || [get_full_name $cell] ne $name} {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1 || [sta::sta_to_db_inst $cell] ne $best} {
             error "eco taps: delay cell $name not found exactly"
         }
         rsz::remove_buffers_cmd $cell
@@ -364,5 +364,49 @@ foreach {label pins reference early_bound late_bound} $register_sets {
     }
 }
 puts $tap_report "clock delay cells on registers: $clock_added"
+
+# ----------------------------------------------------------------------------
+# SRAM outputs over their load limit
+# ----------------------------------------------------------------------------
+# An SRAM output may drive 27.56 fF. In run 38 the router took u_hist2's
+# dout1[7] to its buffer 80 um away over 26 fF of wire, and repair_design,
+# which judges its fixes by estimates that a routed database lacks, left
+# the pin at 29.6 fF. Each SRAM output over its limit at the slow corner,
+# as the figures before this ECO list them, gets a buf_4 just outside the
+# macro edge beside the pin, so that the pin drives only that stub.
+set pin_report [open $::env(ECO_REPORTS)/before_capacitance.rpt]
+set pin_lines [split [read $pin_report] \n]
+close $pin_report
+set pin_buffers 0
+foreach line $pin_lines {
+    if {![regexp {^(\S+/u_macro/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set macro [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [$pin xCenter]
+    set y [$pin yCenter]
+    set edges [list [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - 3 * $tap_dbu}]] \
+                    [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + 3 * $tap_dbu}]] \
+                    [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - 3 * $tap_dbu}] $y] \
+                    [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + 3 * $tap_dbu}] $y]]
+    set nearest 1e18
+    foreach {distance point} $edges {
+        if {$distance < $nearest} {
+            set nearest $distance
+            lassign $point x y
+        }
+    }
+    set label eco_macro_pin_$pin_buffers
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / double($tap_dbu)}] [expr {$y / double($tap_dbu)}]] \
+        -buffer_name ${label}_buffer -net_name $label
+    puts $tap_report [format "SRAM output %s over its load limit, buf_4 at (%.1f, %.1f)" $name \
+        [expr {$x / double($tap_dbu)}] [expr {$y / double($tap_dbu)}]]
+    incr pin_buffers
+}
+puts $tap_report "SRAM outputs buffered at the pin: $pin_buffers"
 close $tap_report
 puts [read [open $::env(ECO_REPORTS)/taps.txt]]
+
