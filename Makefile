@@ -98,11 +98,12 @@ $(PICTURE_ROUTED): $(TOP_DIR)/final.odb $(STRIP_DIR)/csc_strip.lef
 # and the bus plan from their flat timing. It takes hours,
 # so it stays outside CI. The partition's sign-off runs on its own cores
 # while the top is built. Every step runs, and the target fails at the end
-# if any of them failed.
+# if any of them failed. SIGNOFF_ARGS goes to both sign-off runs, so that
+# --record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff top-signoff
 
 top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
-	taskset -c $(TOP_CPUS) signoff run signoff/csc_top.toml -j $(NUM_CORES)
+	taskset -c $(TOP_CPUS) signoff run signoff/csc_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff:
 	status=0; \

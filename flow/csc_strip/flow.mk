@@ -138,7 +138,7 @@ $(STRIP_DIR)/reports/final_setup_%.rpt: $(STRIP_DIR)/final_timing.inputs | $(STR
 # Sign-off
 # ----------------------------------------------------------------------------
 strip-signoff: $(STRIP_DIR)/final.odb $(STRIP_DIR)/final.gds
-	taskset -c $(STRIP_CPUS) signoff run signoff/csc_strip.toml -j $(NUM_CORES)
+	taskset -c $(STRIP_CPUS) signoff run signoff/csc_strip.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Abstract for the top

@@ -3,7 +3,7 @@
 # Top fill, final database, DEF and routed timing
 # ============================================================================
 
-read_db build/csc_top/eco.odb
+read_db build/csc_top/eco2.odb
 source flow/csc_top/corners.tcl
 set ::clock_tree_built 1
 source flow/csc_top/flow_sdc.tcl

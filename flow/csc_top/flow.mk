@@ -174,7 +174,22 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	ECO_DRC_BEFORE=$(TOP_DIR)/reports/route_drc.rpt \
 	    $(TOP_OPENROAD) -log $(TOP_LOGS)/eco.log flow/common/eco.tcl
 
-$(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.odb FORCE
+# A second round on the first one's result, without the tap step. The first
+# round's hold repair and its antenna diodes can leave a net over the slew
+# limit that only its after-figures show. In run 39 a delay cell that hold
+# repair put 330 um from u_trim1's addr1[1] drove that pin and 16 antenna
+# diodes at 1.87 ns of slew, and a second round buffered the net.
+$(TOP_DIR)/eco2.inputs: $(TOP_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/extract.tcl flow/csc_top/layers.tcl $(TOP_STAGE_TCL)
+
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.inputs
+	$(TOP_ENV) ECO_ODB_IN=$(TOP_DIR)/eco.odb ECO_ODB_OUT=$@ ECO_REPORTS=$(TOP_DIR)/reports/eco2 \
+	ECO_SDC=flow/csc_top/flow_sdc.tcl ECO_CORNERS=$(TOP_CORNERS) \
+	ECO_LAYERS=flow/csc_top/layers.tcl ECO_LONG_NETS=1 ECO_HOLD_MARGIN=0.05 \
+	ECO_DRC_BEFORE=$(TOP_DIR)/reports/eco/eco_drc.rpt \
+	    $(TOP_OPENROAD) -log $(TOP_LOGS)/eco2.log flow/common/eco.tcl
+
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/eco2.odb FORCE
 	@$(STAMP) $@ $< flow/csc_top/finish.tcl $(TOP_STAGE_TCL)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
