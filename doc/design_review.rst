@@ -15,10 +15,10 @@ reason for none, and the testbench run or flow run that covers it. A row
 stays open until its test or run has passed.
 
 Every status is that of run 35, make signoff from a clean checkout for
-release 1.2, unless a row names another run. The rows from SR-30 on are
-from run 37, make signoff of the head. Its sign-off ran the bench's
-twelve runs on the RTL and on both levels' netlists, and passed at both
-levels.
+release 1.2, unless a row names another run. The rows from SR-30 to
+SR-34 are from run 37 and the rows from SR-35 on from runs 37 to 40, each
+a make signoff of the head at its time. Each of their sign-offs ran the
+bench's twelve runs on the RTL and on both levels' netlists.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +541,64 @@ levels.
      - Each flat session judges both checks, through every partition's
        pins and every long bus.
      - check-flat; check-flat-hold-broken fails hold at both corners
-     - the check passes its broken input; on run 37 it judged both
-       checks at both corners and missed hold by 0.010 ns at ff and a
-       port register by 0.043 ns past its bar (signoff/pending)
+     - pass (the check fails its broken input; run 37 missed hold by
+       0.010 ns at ff and a port register by 0.043 ns past its bar, which
+       SR-38 and SR-37 mend; run 39 passes)
+   * - SR-35
+     - The partition's Liberty views counted the input driver's delay into
+       each input arc, and the top counts its own driver again: noise_floor[0]
+       read 0.111 ns late for setup and early for hold at ss_100C_1v60
+       (run 37).
+     - moderate
+     - The views are written without drivers, each input at the slew that
+       the SDC's driver gives it on the routed net.
+     - handoff-check, all three corners
+     - pass (runs 38 and 39: within 0.001 ns at the partition)
+   * - SR-36
+     - The tree stage balances clock gates on placement estimates. The
+       router took u_trim_port1's read gate feed round u_hist3, and its 32
+       read registers were clocked 1.436 ns after the mean (run 37).
+     - serious
+     - The ECO stage takes delay cells out ahead of a clock gate whose
+       registers are late on the extracted wires (plan, section 8.1).
+     - sign-off's clocks group (port skew)
+     - pass (run 39: 0.384 ns at most, against 0.5 ns)
+   * - SR-37
+     - The clk_ahb registers stand 2.3 mm west of their pin, so the pin
+       drove the wire to the tree's root alone (489.3 fF, 2.111 ns of slew,
+       run 37). A buffer at the pin that drives the tree's own net is moved
+       to the tree's root by the tree builder (416.8 fF, run 38).
+     - moderate
+     - A clkbuf_16 beside the pin drives the wire to a root buffer at the
+       registers' centroid, and only the root's net is given to the tree
+       builder (plan, section 8.1).
+     - sign-off's electrical group
+     - pass (run 39: the port net and every clk_ahb pin within the limits)
+   * - SR-38
+     - A partition view's input checks carry no on-chip variation, which
+       flat timing applies inside the partition: u_strip1's reset removal
+       had 0.072 ns of hold slack on the view and -0.008 ns flat (run 38).
+     - moderate
+     - The flow's SDC raises the views' hold checks by 10%, so that its hold
+       repair leaves the flat margin; sign-off reads the views unchanged.
+     - check-flat at ff_n40C_1v95
+     - pass (run 39: flat hold 0.000 ns; run 40: +0.046 ns)
+   * - SR-39
+     - repair_design on a routed database left u_hist2's dout1[7] at
+       29.6 fF against the SRAM's 27.56 fF (run 38).
+     - minor
+     - The ECO stage puts a buf_4 beside each SRAM output over its limit.
+     - sign-off's electrical group
+     - pass (run 39: no SRAM output over its limit, none buffered)
+   * - SR-40
+     - The ECO's hold repair put a weak delay cell 330 um from u_trim1's
+       addr1[1], and its antenna repair added 16 diodes: 1.873 ns of slew
+       against 1.5 ns (run 39), and hold at +0.001 ns in the flow.
+     - moderate
+     - A second ECO round on the first one's result, without the tap step.
+     - sign-off's electrical and slack groups, check-flat
+     - pass (run 40: no slew miss, sign-off hold +0.046 ns, flat hold
+       +0.046 ns)
    * - EC-1
      - A new bench run for counter saturation makes thirteen runs where the
        bench allows twelve under 40 s together, and filling a counter with

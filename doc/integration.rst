@@ -77,9 +77,17 @@ it. The place stage now puts a buf_4 at that pin (commit 4639219). The
 input arcs are exact only for a driver with
 buf_4's slew. With an ideal input edge rdo_ready differed by 81 ps at
 tt_025C_1v80, so a chip driver of very different strength should time that
-port from the flat netlist and SPEF. The partition's views still include
-buf_4's delay into each input pin, which is within the tolerance there
-(21 ps at most) because its input pins are small.
+port from the flat netlist and SPEF. Up to run 37 the partition's views
+included buf_4's delay into each input pin, 0.111 ns at noise_floor[0];
+since run 38 they carry the slew alone, as the top's do, and are within
+0.001 ns of the routed partition.
+
+A view's input checks are single margins, which no delay derate reaches,
+so they leave out the on-chip variation inside the level. At u_strip1's
+reset removal the view read 0.072 ns of hold slack where flat timing read
+-0.008 ns (run 38). The top's flow therefore raises the partition views'
+hold checks by 10%. A chip that times the block from its views should keep
+a similar hold margin at the inputs, or time them flat.
 
 The flat netlist is the partition's and the top's routed netlists, as the
 flat timing check reads them, with the four partition instances expanded

@@ -792,7 +792,12 @@ less the mean latency of the partition's port registers, which its timing
 view sessions write (2.41 ns at ss_100C_1v60 and 0.89 ns at ff_n40C_1v95,
 run 11). The ECO stage measures each partition's port registers against
 the top's registers on the extracted wires and adds or removes a delay cell
-at its tap until they are within 0.1 ns at the slow corner.
+at its tap until they are within 0.1 ns at the slow corner. It also takes
+delay cells out ahead of a clock gate whose registers come out late on the
+extracted wires, since the router can take a gate's feed far round an SRAM
+(u_trim_port1's read gate, 1.4 ns late in run 37). A second ECO round on
+the first one's result repairs what the first round's hold repair and
+antenna diodes leave over the slew limit.
 
 A sink that the tree builder hangs more than 200 um from its buffer moves to
 a clkbuf_8 of its own at the centroid of its sinks, which keeps the clock
@@ -805,7 +810,14 @@ loads a clkbuf_8 of their own.
 Each SRAM clock pin has a clkbuf_8 of its own, fed from the nearest leaf
 of the register tree that reaches the trunk through buffers alone, so the
 SRAMs are clocked one buffer after the registers and are never behind a
-clock gate. clk_ahb has a local tree at the east end.
+clock gate.
+
+The placer puts clk_ahb's 47 registers (the AHB slave and its reset
+synchronizers) about 2.3 mm west of the clk_ahb pin, above u_trim1 (runs 37
+to 39). A clkbuf_16 beside the pin drives the wire to a root buffer at
+their centroid, and clk_ahb's local tree hangs on that root. The tree
+builder moves the driver of every net that it builds to its tree's root, so
+the pin's buffer drives a net that the builder is not given.
 
 8.2 Scan chains
 ---------------

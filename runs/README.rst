@@ -101,6 +101,9 @@ Run    Commit    Level      Stage         WNS (ns)  TNS     Hold      Overflow  
 37b    bccc277   csc_top    global route  -0.692    -0.692  -0.251    0            not run  stopped by the stage's gate
 37c    c28a4ce   csc_top    global route  +0.026    0.000   -0.298    0            not run  detoured chains removed
 37c    c28a4ce   csc_top    final (ECO)   +0.246    0.000   +0.012    0            0        195,016 / 6600 x 1100
+38     d8b7317   csc_top    final (ECO)   +0.172    0.000   +0.036    0            0        195,804 / 6600 x 1100
+39     b339870   csc_top    final (ECO)   +0.267    0.000   +0.001    0            0        196,290 / 6600 x 1100
+40     a48a627   csc_top    ECO round 2   +0.267    0.000   +0.051    0            0        196,330 / 6600 x 1100
 =====  ========  =========  ============  ========  ======  ========  ===========  =======  =========================
 
 The csc_top rows give clk_det setup and the worse hold of both clocks
@@ -256,14 +259,17 @@ final row and the partition's are sign-off's.
 - run37_port_faults.rst: the noise floor, reset and payload mends with
   their tests before and after, the flat check at both corners, the route
   stage's two stops, and make signoff of the head with its misses.
+- run38_views_and_clocks.rst: the partition's views without drivers, the
+  late clock gate, the clk_ahb root, the views' hold checks, the SRAM pin
+  loads and the second ECO round (runs 38 to 40).
 - csc_top_placed.png: the top of run 14a, placed; csc_top_routed.png: the
-  top of run 37, routed; csc_top_routed_run36.png:
+  top of run 40, routed; csc_top_routed_run36.png:
   the top of run 36, with the spare groups, routed (make picture-routed
   PICTURE_ROUTED=runs/csc_top_routed_run36.png on run 36's build);
   csc_strip_placed.png: the partition of run 13, placed;
   csc_strip_routed.png: the partition of run 37, routed. All four are written by
   make pictures and make picture-routed.
-- signoff.csv: the figures of both levels' sign-off runs on run 37's
-  databases, written by signoff run --record.
+- signoff.csv: the figures of both levels' sign-off runs in run 40,
+  written by signoff run --record (make signoff SIGNOFF_ARGS=--record).
 - ci_checks.rst: the project's own CI checks, each seen failing on a bad
   input, and the CI run time.

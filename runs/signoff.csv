@@ -19,16 +19,16 @@ csc_top,bench_event_latency,14
 csc_top,bench_events_per_cycle,1
 csc_top,bench_readout_cycles,1024
 csc_top,bench_shutter_latency,4
-csc_top,cell_area_um2,195016
+csc_top,cell_area_um2,196330
 csc_top,core_area_um2,7.25219e+06
 csc_top,die_area_um2,7.26e+06
-csc_top,excepted_endpoints,1948
+csc_top,excepted_endpoints,1942
 csc_top,exceptions,16
-csc_top,hold_slack_ns,0.012245
+csc_top,hold_slack_ns,0.046177
 csc_top,max_delays_ns,36.611
 csc_top,period_ns,11.111
-csc_top,power_mw,100.552
-csc_top,setup_slack_ns,0.245879
+csc_top,power_mw,100.502
+csc_top,setup_slack_ns,0.262887
 csc_top,synth_cells,11788
-csc_top,timed_endpoints,12573
-csc_top,wire_length_um,2.42502e+06
+csc_top,timed_endpoints,12570
+csc_top,wire_length_um,2.47405e+06
