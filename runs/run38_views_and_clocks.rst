@@ -145,6 +145,9 @@ group is not applicable in a run that writes the record.
 4. Left open
 ============
 
+Local CI (.ci/run in a fresh clone of commit a48a627 with an empty HOME)
+passed in 681 s. The head was not run under the release bars.
+
 Run 39's top held hold by 0.2 ps at sign-off and 0.000 ns flat, since the
 first ECO round ended at +0.001 ns in the flow's view; the second round
 raised that to +0.051 ns before run 40's sign-off. The clock tree builder's
