@@ -155,3 +155,11 @@ move of each built net's driver to its tree's root is not otherwise
 guarded; the clk_det taps keep it. The first ECO round's hold repair can
 still leave a weak delay cell far from its load, which only the second
 round repairs.
+
+The SRAM output step is a special case inside the top's tap hook, which
+the second round does not run. The general place for it is the ECO stage's
+long-net step, which selects nets by slew only and should select them by
+capacitance too, in both rounds and at both levels. That change reruns the
+partition's ECO and was not made. Only run 40's routed top is drawn
+(runs/csc_top_routed.png); runs 38 and 39 were overwritten by the next run
+before they were drawn.

@@ -102,7 +102,10 @@ review, SR-33). Weaknesses found by reasoning and probes, none of which
 fails a check: the ECO stage repairs hold before a register that it moved
 to an earlier leaf has its clock wire routed (design review, SR-29). The
 first ECO round's hold repair can leave a weak delay cell far from its
-load, which only the second round repairs (SR-40). The flow's 10% on the
+load, which only the second round repairs (SR-40). The top's ECO buffers
+an SRAM output over its load limit in a step of its own, which the second
+round does not run; the ECO stage's long-net step, which selects nets by
+slew only, should select them by capacitance too (SR-39). The flow's 10% on the
 partition views' hold checks covers the one flat miss seen (run 38); it is
 a margin, not a model of the partition's variation (SR-38). The router's
 worker stopped once on a reset pin of u_west_trim_station that its own pin
